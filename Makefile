@@ -1,0 +1,57 @@
+# =============================================================================
+# Makefile : build, test and sign-off targets of the qid block
+# =============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eu -o pipefail -c
+BUILD        := build
+THREADS      ?= 4
+PYTHON       ?= python3
+
+RTL_FILES    := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SRAM_MODELS  := $(wildcard sram/*.sv)
+UNIT_BENCHES := $(wildcard tb/unit/*_tb.sv)
+
+.PHONY: all lint unit bench model model-test ci signoff clean
+
+all: lint unit model-test
+
+# -----------------------------------------------------------------------------
+# RTL checks
+# -----------------------------------------------------------------------------
+
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Irtl --top-module qid $(RTL_FILES) $(SRAM_MODELS) \
+	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# Each unit bench is named after its module and prints PASS or FAIL
+unit:
+	mkdir -p $(BUILD)/unit
+	for bench in $(UNIT_BENCHES); do \
+	  top=$$(basename $$bench .sv); \
+	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Irtl -Itb/unit \
+	    --top-module $$top -Mdir $(BUILD)/unit/$$top $(RTL_FILES) $(SRAM_MODELS) \
+	    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $$bench >/dev/null; \
+	  $(BUILD)/unit/$$top/V$$top | tee $(BUILD)/unit/$$top.log | tail -1; \
+	  tail -1 $(BUILD)/unit/$$top.log | grep -q PASS; \
+	done
+
+# -----------------------------------------------------------------------------
+# Models
+# -----------------------------------------------------------------------------
+
+model:
+	murphi/run_models.sh $(BUILD)/model
+
+model-test:
+	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+bench:
+	signoff run signoff/qid.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+clean:
+	rm -rf $(BUILD)/*

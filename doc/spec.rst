@@ -1,0 +1,373 @@
+.. ============================================================================
+.. spec.rst : qid block specification and plan
+.. ============================================================================
+
+=====================================================
+qid, QUIC Initial Decryptor and ClientHello Extractor
+=====================================================
+
+1 Design
+========
+
+The block ``qid`` takes QUIC version 1 client Initial packets from the traffic
+classifier, derives the Initial keys of each new connection, removes header
+protection, decrypts and authenticates the payload, and delivers the complete
+TLS ClientHello of every connection to the TLS parser. The chip carries four
+copies, one per 400 GbE port.
+
+The block is one flat level in ASAP7 with a core clock of 1.0625 GHz
+(0.941 ns), 18 SRAM macros and about 52,000 standard-cell instances. It is
+built with ``LANES = 2`` cipher lanes. The packet formats and the key schedule
+are those of RFC 9000 (QUIC transport), RFC 9001 (Using TLS to Secure QUIC,
+section 5) and RFC 5869 (HKDF). Where this document fixes a behaviour that the
+RFCs leave to the receiver, the reference model in ``model/`` follows this
+document.
+
+1.1 Data flow
+-------------
+
+A packet passes the units in the order of the following table.
+
+========================  =====================================================
+Module                    Function
+========================  =====================================================
+``qid_ingress``           Input skid buffer, long-header parse, slot writes,
+                          packet queue, buffer read port
+``qid_conn``              Connection table, DCID and flow-tag lookup, entry
+                          state, in-flight counts, aging sweep
+``qid_kdf``               HKDF-Extract and Expand-Label sequencer
+``qid_sha256``            SHA-256 compression, one round per two cycles
+``qid_dispatch``          Key table, hash-subkey jobs, packet to lane, buffer
+                          read arbitration
+``qid_lane`` (x LANES)    Header protection removal, AES-128 counter mode,
+                          GHASH, tag check, plaintext staging
+``qid_aes``               AES-128 encryption, two blocks in flight
+``qid_ghash``             128 x 16 digit-serial GF(2^128) multiplier
+``qid_frames``            Frame parser, CRYPTO data out
+``qid_reasm``             Reassembly by offset, received ranges, ClientHello
+                          output
+``qid_regs``              APB slave, counters, clock-domain handshake
+========================  =====================================================
+
+2 Packet processing
+===================
+
+2.1 Ingress
+-----------
+
+The ingress stream carries one QUIC packet per AXI4-Stream packet. Byte 0 of
+the packet is in ``tdata[7:0]`` of the first beat, ``tkeep`` is contiguous from
+byte lane 0, and only the last beat may be partial. The flow tag is taken from
+``tuser`` of the first beat.
+
+A packet is written into one of eight 2 KB slots of the ingress buffer while
+its long header is parsed. With no free slot, ``s_axis_tready`` is low. The
+header fields are read as RFC 9000 section 17.2.2 gives them: first byte,
+version, DCID length and DCID, SCID length and SCID, token length (variable
+length integer) and token, Length (variable length integer). The packet number
+offset is the byte after Length. The packet ends at packet number offset plus
+Length, and any bytes after that end (a coalesced packet) are ignored.
+
+A packet is dropped and counted in ``DROP_HEADER`` when any of the following
+holds:
+
+- the high nibble of the first byte is not ``0xC`` (long header, fixed bit,
+  type Initial)
+- the version is not ``0x00000001``
+- the DCID or SCID length exceeds 20
+- the token length or the header runs past the last byte received
+- Length is below 20 (no room for the header-protection sample), or the packet
+  end lies beyond the last byte received
+
+A packet of more than 2,048 bytes is dropped and counted in ``DROP_SIZE``; its
+remaining beats are accepted and discarded. Every packet that reaches its last
+beat within 2,048 bytes and passes the checks is counted in ``PACKET_IN``.
+
+2.2 Connection lookup
+---------------------
+
+The connection table has 64 entries. A DCID is hashed to two indexes, ``h0``
+and ``h1``, both of which are probed. With ``d[i]`` the DCID bytes and ``n``
+its length, all in 12-bit arithmetic::
+
+    t = n
+    for i in 0 .. n-1:
+        t = t ^ (d[i] << ((3 * i) % 5))
+    h0 = t[5:0] ^ t[11:6]
+    h1 = h0 ^ (t[11:6] | 1)
+
+The flow-tag index holds 64 entries of an entry number and a valid bit, indexed
+by ``f = tag[5:0] ^ tag[11:6] ^ tag[17:12] ^ tag[23:18] ^ tag[29:24] ^
+tag[31:30]``. It is written whenever an entry is allocated.
+
+Lookup takes the first rule that applies:
+
+1. An entry at ``h0`` or ``h1`` that is not free and holds the same DCID (length
+   and bytes) is a hit. A hit on a delivered entry drops the packet
+   (``DROP_DELIVERED``). A hit on a deriving or ready entry queues the packet
+   for dispatch with that entry.
+2. Unless the lookup is a retry (section 2.6), the flow-tag index is read. If
+   its entry is valid, is deriving or ready (not free and not delivered), and
+   stores the same flow tag, the packet is queued with that entry and marked as
+   a flow-tag match.
+3. An entry is allocated at the first of ``h0`` and ``h1`` that is free, or is
+   delivered with no packet in flight, or has aged (section 2.8) with no packet
+   in flight and is not deriving. The entry becomes deriving, its DCID, flow
+   tag and timestamp are written, the flow-tag index is updated, a
+   key-derivation request is queued and the packet is queued with the entry.
+4. Otherwise the packet is dropped (``DROP_COLLISION``).
+
+Each hit refreshes the entry's timestamp. A queued packet raises the entry's
+in-flight count. The descriptor of a queued packet carries the entry's flow tag
+(the tag of the packet that created the entry), its largest packet number and
+whether one is held.
+
+2.3 Key derivation
+------------------
+
+Keys are derived as RFC 9001 section 5.2 gives them, with the version 1 salt
+``38762cf7f55934b34d179ae6a4c80cadccbb7f0a``::
+
+    initial_secret = HKDF-Extract(salt, DCID)
+    client_secret  = HKDF-Expand-Label(initial_secret, "client in", "", 32)
+    key            = HKDF-Expand-Label(client_secret, "quic key", "", 16)
+    iv             = HKDF-Expand-Label(client_secret, "quic iv", "", 12)
+    hp             = HKDF-Expand-Label(client_secret, "quic hp", "", 16)
+
+HMAC-SHA-256 with a 32-byte key costs two compressions for the key's pad blocks
+and two for each message. The salt's pad blocks are compressed once, offline,
+and held as constant midstates, so the sequence is 14 compressions: 2 for
+Extract, 4 for the client secret, 2 for its pad blocks and 2 for each of key,
+IV and HP key. Requests are served in arrival order. A compression takes 130
+cycles (one to load, 128 for 64 rounds, one to add the midstate).
+
+The results go to dispatch, which runs the hash-subkey job
+(``H = AES-128(key, 0^128)``) on a lane, writes the key table and reports the
+entry ready.
+
+2.4 Dispatch
+------------
+
+Dispatch holds the key table in two 64 x 256 macros, indexed by entry:
+
+==========  ===================================================
+Word        Contents (byte 0 of each field in its lowest bits)
+==========  ===================================================
+A           ``hp[127:0]`` in bits 255:128, ``key[127:0]`` in 127:0
+B           ``h[127:0]`` in bits 255:128, zero in 127:96, ``iv[95:0]`` in 95:0
+==========  ===================================================
+
+Both words are written once, after the hash subkey returns, so no word is ever
+rewritten in part. A 64-bit vector marks the entries whose keys are written. It
+is cleared for an entry when the entry is allocated.
+
+A hash-subkey job has priority over packets. It is offered to every lane, and
+the first lane to reach a block-pair boundary takes it. Packets are dispatched
+oldest first among those whose keys are written, to the lowest-numbered idle
+lane. Dispatch also arbitrates the lanes' reads of the ingress buffer, round
+robin, one word a cycle.
+
+2.5 Cipher lane
+---------------
+
+A lane processes one packet at a time as RFC 9001 sections 5.3 and 5.4 give:
+
+1. The 16-byte sample at packet number offset plus 4 is encrypted with the HP
+   key. The low four bits of the first byte are unmasked with mask byte 0, which
+   gives the packet number length ``L``, and the ``L`` packet number bytes are
+   unmasked with mask bytes 1 to ``L``.
+2. The full packet number is decoded as RFC 9000 appendix A.3 gives, against
+   the largest packet number of the descriptor (expected value 0 where none is
+   held), in 32-bit arithmetic. Packet numbers are held in 32 bits, and a QUIC
+   Initial packet number space never nears 2^32.
+3. The nonce is the IV XOR the packet number, right-aligned. J0 is the nonce
+   followed by ``0x00000001``. Counter blocks start at ``0x00000002``.
+4. The additional data is the header from the first byte through the packet
+   number, with the unmasked first byte and packet number. The ciphertext runs
+   from the end of the packet number to 16 bytes before the packet end, and the
+   last 16 bytes are the tag.
+5. Plaintext is written to the lane's staging slot, byte 0 of the payload at
+   byte 0 of the slot. GHASH runs over the additional data, the ciphertext and
+   the length block, and the tag is compared.
+
+AES runs two blocks in flight, two register stages per round, so a block pair
+takes 20 cycles. GHASH takes 8 cycles a block. The lane reports a verdict (pass
+or fail, with the decoded packet number) to ingress and the connection table. A
+pass hands the staging slot to the frame parser. A hash-subkey job is run in
+place of the next block pair and delays the packet by about 20 cycles.
+
+2.6 Tag failures and retries
+----------------------------
+
+A packet that was queued by a flow-tag match and fails its tag is not dropped.
+Its ingress slot is kept, and it is looked up again as a retry, which skips the
+flow-tag rule, so that keys are derived from its own DCID. A retried packet
+that fails again, or any other packet that fails, is dropped and counted
+(``TAG_FAIL_LANE0`` or ``TAG_FAIL_LANE1``).
+
+A failure of a packet matched by its DCID marks the entry if none of the
+entry's packets has yet passed. A marked entry is freed when its in-flight
+count reaches zero, unless a later packet of it passes first. A packet that
+passes clears the mark and updates the entry's largest packet number. A
+failure of a flow-tag match never marks the matched entry.
+
+2.7 Frame parser
+----------------
+
+The frame parser walks each passed packet's plaintext at up to 16 bytes a
+cycle. It accepts PADDING (``0x00``, skipped a word at a time), PING
+(``0x01``), ACK (``0x02``, ``0x03`` with ECN counts), CRYPTO (``0x06``) and
+CONNECTION_CLOSE (``0x1c``, ``0x1d``). Any other first byte, or a frame that
+runs past the payload, ends the packet's parsing and is counted in
+``FRAME_ERROR``. Frames parsed before it keep their effect.
+
+Each CRYPTO frame goes to reassembly with its offset and length. A frame whose
+offset plus length exceeds 2,048 is sent as oversize, without data. A frame of
+length zero is not sent. After the last frame, the parser sends an end marker
+for the packet, so that reassembly lowers the entry's in-flight count.
+
+2.8 Reassembly
+--------------
+
+Reassembly holds 16 contexts of 2 KB. A connection gets a context at its first
+CRYPTO frame. Its data is written at its offset. The macros have no write mask,
+so the first and last word of each frame are merged with the stored word by
+read-modify-write, and a write still in flight is forwarded to a read of the
+same word. Data that overlaps earlier data replaces it.
+
+Received ranges are kept as a sorted linked list for each context in a shared
+pool of 64 words (first byte, 11 bits; last byte, 11 bits; next pointer,
+6 bits). A context may hold at most 8 ranges, so that one connection can't take
+more than an eighth of the pool. Adjacent and overlapping ranges are merged.
+
+A CRYPTO frame is handled by the first rule that applies:
+
+1. The entry is delivered: the data is discarded (``CRYPTO_LATE``).
+2. The frame is oversize: the context, if any, is freed, the entry is marked
+   delivered without output, and the frame is counted (``HELLO_OVERSIZE``).
+3. The entry has no context and none is free: the frame is dropped
+   (``NO_CONTEXT``). Reassembly never stalls the frame parser for want of a
+   context.
+4. The frame would add a range beyond the context's eighth, or the pool is
+   empty: the frame is dropped (``RANGE_FULL``).
+5. Otherwise the data is written and the ranges updated.
+
+Once the first range starts at byte 0 and covers 4 bytes, the handshake header
+is read. A type other than 1 abandons the ClientHello (``HELLO_BAD_TYPE``), and
+a length that makes the message longer than 2,048 bytes abandons it
+(``HELLO_OVERSIZE``). When the first range covers the whole message (4 bytes
+plus the length), the entry is marked delivered at once, the context is
+detached from the entry, and the message is streamed out, after which the
+context is freed (``HELLO_OUT``). Bytes beyond the message are ignored.
+
+2.9 Connection aging
+--------------------
+
+A timestamp counter advances every 1,024 cycles. An entry has aged when the
+timestamp has advanced by at least ``AGE_TIMEOUT`` since its last hit or
+allocation. A value of zero turns aging off. A background sweep visits the
+entries in turn and frees every aged entry that is not deriving and has no
+packet in flight (``ENTRY_AGED``), with its context.
+
+2.10 Egress
+-----------
+
+Each ClientHello leaves as one AXI4-Stream packet: the handshake message from
+its type byte through its last byte, byte 0 in ``tdata[7:0]``, ``tkeep``
+contiguous, ``tlast`` on the last beat and the connection's flow tag in
+``tuser`` on every beat. ClientHellos of different connections leave in the
+order in which they complete.
+
+3 Memories
+==========
+
+Every macro is a kit fake SRAM, single ported, behind a wrapper. Read data is
+valid in the cycle after the read and reaches its first flop with no more
+logic than a multiplexer. The table lists them with their organisation.
+
+==================  ===================  =====  ==============================
+Memory              Macro                Count  Organisation
+==================  ===================  =====  ==============================
+Ingress buffer      fakeram_256x128      4      slot ``s`` in macro ``s/2``,
+                                                words ``(s%2)*128 + w``
+Plaintext staging   fakeram_256x128      2      one per lane, two slots
+Reassembly          fakeram_256x128      8      context ``c`` in macro
+                                                ``c/2``, words ``(c%2)*128+w``
+Connection table    fakeram7_64x256      1      one word per entry
+Key table           fakeram7_64x256      2      words A and B
+Received ranges     fakeram7_64x28       1      shared pool of range words
+==================  ===================  =====  ==============================
+
+In every 2 KB region, byte ``j`` lies in word ``j/16``, byte lane ``j%16``.
+
+A connection-table word holds the DCID (bits 159:0, byte 0 in 7:0), its length
+(164:160), the entry's flow tag (196:165), its largest packet number (228:197),
+whether one is held (229), and the timestamp (245:230). Entry state, in-flight
+count and the failure mark are held in flops, so reset clears the table at
+once, with no sweep of the macro.
+
+4 Clocks, resets and modes
+==========================
+
+``clk`` (1.0625 GHz) runs every unit but the APB side of ``qid_regs``, which
+runs on ``pclk`` (100 MHz, asynchronous). Every register behind APB except
+``ID`` and ``SCRATCH`` lives on ``clk`` and is reached by a request and
+acknowledge handshake, with address and data held stable while the request is
+open. No multi-bit value crosses bit by bit.
+
+Each reset asserts asynchronously and is released through a two-flop
+synchronizer of its own domain, and is also synchronized into the other domain
+to clear that side of the handshake. All other flops reset synchronously. The
+minimum reset length is four ``pclk`` cycles (40 ns) for either reset, which
+also covers four ``clk`` cycles. In ``shift`` mode ``test_mode`` bypasses the
+synchronizers.
+
+While ``rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are low, cut
+by the pin itself, and every clock gate of the core is open. While
+``presetn`` is low, ``apb_pready`` is low.
+
+Clock gates (``qid_clock_gate``, an ICG cell) serve each lane, each GHASH, the
+SHA-256 engine and the ClientHello output. ``scan_en`` opens every gate.
+
+5 Unit interfaces
+=================
+
+Every interface is on ``clk``. A ``valid``/``ready`` pair transfers when both
+are high, and ``valid`` and its data hold until then. A signal without
+``ready`` is a one-cycle pulse that the receiver always takes.
+
+=====================  =========================  ===========================
+From, to               Signals                    Meaning
+=====================  =========================  ===========================
+ingress, conn          ``lookup_*``               DCID, length, flow tag, slot,
+                                                  retry flag
+conn, ingress          ``answer_*`` (pulse)       outcome for the slot, entry,
+                                                  entry flow tag, largest PN
+ingress, dispatch      ``packet_*``               descriptor of a queued packet
+dispatch, ingress      ``buffer_read_*``          one word a cycle, data two
+                                                  cycles after the transfer
+conn, kdf              ``derive_*``               entry and DCID
+kdf, dispatch          ``keyjob_*``               entry, key, IV, HP key
+dispatch, conn         ``keys_ready_*`` (pulse)   keys written for the entry
+conn, all              ``entry_alloc_*``,         entry allocated or freed
+                       ``entry_free_*`` (pulse)
+dispatch, lane         ``job_*``                  packet with its keys
+dispatch, lane         ``subkey_*``               hash-subkey job and result
+lane, dispatch         ``read_*``                 ingress-buffer reads
+lane, ingress and      ``verdict_*`` (pulse)      pass or fail, slot, entry,
+conn                                              packet number, flow-tag match
+lane, frames           ``plain_*``                staged plaintext, release
+frames, lane           ``staging_read_*``         staging reads, data two
+                                                  cycles after the transfer
+frames, reasm          ``crypto_*``               frame headers, data beats,
+                                                  packet end
+reasm, conn            ``packet_done_*``,         in-flight decrement; entry
+                       ``delivered_*`` (pulse)    delivered or abandoned
+=====================  =========================  ===========================
+
+A packet end offset (``packet_end``, ``job_end``) counts bytes from the start of
+the packet and is at most 2,048. On the ``crypto_*`` interface a header beat
+(``crypto_type = 0``) carries entry, flow tag, offset, length and the oversize
+flag. The data beats (type 1) follow, with data byte 0 in bits 7:0 of the first
+beat and ``ceil(length / 16)`` beats in all. An end beat (type 2) closes each
+packet.
