@@ -22,7 +22,7 @@ all: lint unit model-test
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Irtl --top-module qid $(RTL_FILES) $(SRAM_MODELS) \
-	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+	  tb/cells/ICGx1_ASAP7_75t_R.sv
 
 # Each unit bench is named after its module and prints PASS or FAIL
 unit:
@@ -31,7 +31,7 @@ unit:
 	  top=$$(basename $$bench .sv); \
 	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Irtl -Itb/unit \
 	    --top-module $$top -Mdir $(BUILD)/unit/$$top $(RTL_FILES) $(SRAM_MODELS) \
-	    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $$bench >/dev/null; \
+	    tb/cells/ICGx1_ASAP7_75t_R.sv $$bench >/dev/null; \
 	  $(BUILD)/unit/$$top/V$$top | tee $(BUILD)/unit/$$top.log | tail -1; \
 	  tail -1 $(BUILD)/unit/$$top.log | grep -q PASS; \
 	done

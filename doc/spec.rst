@@ -107,18 +107,33 @@ Lookup takes the first rule that applies:
    (``DROP_DELIVERED``). A hit on a deriving or ready entry queues the packet
    for dispatch with that entry.
 2. Unless the lookup is a retry (section 2.6), the flow-tag index is read. If
-   its entry is valid, is deriving or ready (not free and not delivered), and
-   stores the same flow tag, the packet is queued with that entry and marked as
-   a flow-tag match.
+   its entry is valid, is not free, and stores the same flow tag, the packet is
+   queued with that entry and marked as a flow-tag match. A delivered entry is
+   matched too, so that the client's later Initials (which carry the server's
+   connection ID) are decrypted with the keys they were sent under and start no
+   derivation. Their CRYPTO data is then discarded by reassembly. A new
+   connection from the same socket fails its tag under the old keys and is
+   looked up again as a retry.
 3. An entry is allocated at the first of ``h0`` and ``h1`` that is free, or is
-   delivered with no packet in flight, or has aged (section 2.8) with no packet
+   delivered with no packet in flight, or has aged (section 2.9) with no packet
    in flight and is not deriving. The entry becomes deriving, its DCID, flow
-   tag and timestamp are written, the flow-tag index is updated, a
-   key-derivation request is queued and the packet is queued with the entry.
+   tag and timestamp are written, a key-derivation request is queued and the
+   packet is queued with the entry. The flow-tag index is written unless it
+   already names a ready or delivered entry with the same flow tag that has
+   passed a packet, so that a forged packet's retry can't displace a live
+   connection.
 4. Otherwise the packet is dropped (``DROP_COLLISION``).
 
-Each hit refreshes the entry's timestamp. A queued packet raises the entry's
-in-flight count. The descriptor of a queued packet carries the entry's flow tag
+Each hit and each flow-tag match refreshes the entry's timestamp. A queued
+packet raises the entry's in-flight count, and every packet that passes its tag
+writes its entry into the flow-tag index.
+
+The table macro is read and written by lookups, by read-modify-write updates
+(timestamp, largest packet number) and by the aging sweep, through one port.
+Every read takes the word written in the same cycle, and every decision applies
+the updates still in the pipeline for its index. Without that bypass a second
+lookup of a new DCID allocates a duplicate entry, and two updates of one entry
+in consecutive cycles lose one of them. The descriptor of a queued packet carries the entry's flow tag
 (the tag of the packet that created the entry), its largest packet number and
 whether one is held.
 
@@ -233,7 +248,10 @@ Reassembly holds 16 contexts of 2 KB. A connection gets a context at its first
 CRYPTO frame. Its data is written at its offset. The macros have no write mask,
 so the first and last word of each frame are merged with the stored word by
 read-modify-write, and a write still in flight is forwarded to a read of the
-same word. Data that overlaps earlier data replaces it.
+same word and to the ClientHello output read. Data that overlaps earlier
+data replaces it. The ranges are updated, and completion tested, only after
+the frame's last word is written, so that the output never reads a word whose
+data is still in the merge pipeline.
 
 Received ranges are kept as a sorted linked list for each context in a shared
 pool of 64 words (first byte, 11 bits; last byte, 11 bits; next pointer,

@@ -52,3 +52,14 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and chains stitched after placement"
+
+# -----------------------------------------------------------------------------
+# Ports the specification leaves untimed in func
+# -----------------------------------------------------------------------------
+
+# scan_en = 0 deselects every scan input in func, so scan_in only needs some
+# delay for the constraint checks.
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.0]

@@ -1,0 +1,19 @@
+# =============================================================================
+# place_report.tcl : constraint checks and timing after a placement stage
+# =============================================================================
+
+source flow/read_design.tcl
+set stage $::env(STAGE)
+set mode  $::env(MODE)
+source flow/checks.tcl
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+
+check_macros
+
+# One mode a session, since OpenSTA cannot unload an SDC
+read_sdc_strict constraints/qid_$mode.sdc
+check_constraints $mode
+
+if {$mode eq "func"} {
+  report_stage_timing $stage
+}
