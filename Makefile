@@ -32,8 +32,10 @@ unit:
 	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Irtl -Itb/unit \
 	    --top-module $$top -Mdir $(BUILD)/unit/$$top $(RTL_FILES) $(SRAM_MODELS) \
 	    tb/cells/ICGx1_ASAP7_75t_R.sv $$bench >/dev/null; \
-	  $(BUILD)/unit/$$top/V$$top | tee $(BUILD)/unit/$$top.log | tail -1; \
-	  tail -1 $(BUILD)/unit/$$top.log | grep -q PASS; \
+	  $(BUILD)/unit/$$top/V$$top +verilator+quiet > $(BUILD)/unit/$$top.log; \
+	  grep -E "PASS|FAIL" $(BUILD)/unit/$$top.log | tail -1; \
+	  ! grep -q FAIL $(BUILD)/unit/$$top.log; \
+	  grep -q PASS $(BUILD)/unit/$$top.log; \
 	done
 
 # -----------------------------------------------------------------------------

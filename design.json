@@ -9,10 +9,12 @@
     "rtl/qid_sram_64x256.sv",
     "rtl/qid_sram_64x28.sv",
     "rtl/qid_ingress.sv",
+    "rtl/qid_conn_entry.sv",
     "rtl/qid_conn.sv",
     "rtl/qid_sha256.sv",
     "rtl/qid_kdf.sv",
     "rtl/qid_dispatch.sv",
+    "rtl/qid_aes_sbox.sv",
     "rtl/qid_aes.sv",
     "rtl/qid_ghash.sv",
     "rtl/qid_lane.sv",
@@ -23,24 +25,66 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "qid_tb",
-    "files": ["tb/qid_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/fixtures", "tests/cases"],
+    "files": [
+      "tb/qid_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/fixtures",
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=smoke"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/qid_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeram7_64x28"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/qid_func.sdc"]},
-  "goal": {"figure": "bench_payload_cycles_per_32_bytes", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/qid_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_payload_cycles_per_32_bytes",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

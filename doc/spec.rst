@@ -61,7 +61,9 @@ byte lane 0, and only the last beat may be partial. The flow tag is taken from
 ``tuser`` of the first beat.
 
 A packet is written into one of eight 2 KB slots of the ingress buffer while
-its long header is parsed. With no free slot, ``s_axis_tready`` is low. The
+its long header is parsed. With no free slot, ``s_axis_tready`` is low, after
+at most one beat taken into the input buffer in the cycle the last slot is
+claimed. The
 header fields are read as RFC 9000 section 17.2.2 gives them: first byte,
 version, DCID length and DCID, SCID length and SCID, token length (variable
 length integer) and token, Length (variable length integer). The packet number
@@ -79,8 +81,9 @@ holds:
 - Length is below 20 (no room for the header-protection sample), or the packet
   end lies beyond the last byte received
 
-A packet of more than 2,048 bytes is dropped and counted in ``DROP_SIZE``; its
-remaining beats are accepted and discarded. Every packet that reaches its last
+A packet of more than 2,048 bytes is dropped and counted in ``DROP_SIZE``, and
+its remaining beats are accepted and discarded. Such a packet is counted only
+there, whatever its header. Every packet that reaches its last
 beat within 2,048 bytes and passes the checks is counted in ``PACKET_IN``.
 
 2.2 Connection lookup
@@ -247,11 +250,12 @@ for the packet, so that reassembly lowers the entry's in-flight count.
 Reassembly holds 16 contexts of 2 KB. A connection gets a context at its first
 CRYPTO frame. Its data is written at its offset. The macros have no write mask,
 so the first and last word of each frame are merged with the stored word by
-read-modify-write, and a write still in flight is forwarded to a read of the
-same word and to the ClientHello output read. Data that overlaps earlier
-data replaces it. The ranges are updated, and completion tested, only after
-the frame's last word is written, so that the output never reads a word whose
-data is still in the merge pipeline.
+read-modify-write. Frame reads, frame writes and ClientHello output reads reach
+the macros in issue order through one register stage, with frame operations
+first, so every read sees every earlier write and no forwarding path is
+needed. Data that overlaps earlier data replaces it. Completion is tested only
+after the frame's last word is written, so that the output never reads a word
+whose data is still in the merge pipeline.
 
 Received ranges are kept as a sorted linked list for each context in a shared
 pool of 64 words (first byte, 11 bits; last byte, 11 bits; next pointer,

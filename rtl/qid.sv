@@ -238,7 +238,9 @@ module qid
   // Units
   // ---------------------------------------------------------------------------
 
-  qid_ingress u_ingress (
+  qid_ingress #(
+    .LANES                   (LANES)
+  ) u_ingress (
     .clk                     (clk),
     .rst                     (rst),
     .s_tdata                 (s_axis_tdata),
@@ -288,7 +290,9 @@ module qid
     .event_drop_collision    (events[EVENT_DROP_COLLISION])
   );
 
-  qid_conn u_conn (
+  qid_conn #(
+    .LANES                   (LANES)
+  ) u_conn (
     .clk                     (clk),
     .rst                     (rst),
     .lookup_valid            (lookup_valid),

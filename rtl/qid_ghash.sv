@@ -1,0 +1,133 @@
+// =============================================================================
+// qid_ghash.sv : GHASH, 128 x 16 digit-serial multiplier
+// =============================================================================
+
+// Bit i of the internal vectors is the coefficient of x^i (NIST SP 800-38D,
+// section 6.3). One 16-bit digit of (X xor C) is multiplied by H per cycle.
+module qid_ghash (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         load_h,
+  input  logic [127:0] h,
+  input  logic         clear,
+  input  logic         block_valid,
+  input  logic [127:0] block,
+  output logic         block_ready,
+  output logic         idle,
+  output logic [127:0] hash
+);
+
+  // Byte 0 in bits 7:0 to coefficient order, and back
+  function automatic logic [127:0] reflect(input logic [127:0] value);
+    for (int index = 0; index < 16; index++) begin
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        reflect[8*index+bit_index] = value[8*index+7-bit_index];
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Clock gate
+  // ---------------------------------------------------------------------------
+
+  logic         gated_clk;
+  logic         pending;
+  logic [2:0]   steps;
+  logic         enable;
+
+  assign enable = rst | pending | (steps != 3'd0) | block_valid | clear | load_h;
+
+  qid_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Digit step
+  // ---------------------------------------------------------------------------
+
+  logic [127:0] subkey;
+  logic [127:0] operand;
+  logic [127:0] accumulator;
+  logic [127:0] first_operand;
+  logic [15:0]  digit;
+  logic [127:0] base;
+  logic [142:0] product;
+  logic [15:0]  overflow;
+  logic [22:0]  fold;
+  logic [127:0] accumulator_next;
+
+  // The first step of a block folds in the previous hash and starts from zero
+  assign first_operand = accumulator ^ operand;
+  assign digit         = pending ? first_operand[127:112] : operand[127:112];
+  assign base          = pending ? 128'd0 : accumulator;
+
+  // Partial product of H and one digit
+  always_comb begin
+    product = 143'd0;
+    for (int index = 0; index < 16; index++) begin
+      product = product ^ ({15'd0, subkey & {128{digit[index]}}} << index);
+    end
+  end
+
+  // Reduction by x^128 = x^7 + x^2 + x + 1
+  assign overflow = base[127:112] ^ {1'b0, product[142:128]};
+  assign fold     = {7'd0, overflow}
+                  ^ {6'd0, overflow, 1'b0}
+                  ^ {5'd0, overflow, 2'd0}
+                  ^ {overflow, 7'd0};
+
+  assign accumulator_next = {base[111:0], 16'd0} ^ product[127:0] ^ {105'd0, fold};
+
+  // ---------------------------------------------------------------------------
+  // Registers
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      pending <= 1'b0;
+      steps   <= 3'd0;
+    end else if (pending) begin
+      pending <= 1'b0;
+      steps   <= 3'd7;
+    end else if (steps != 3'd0) begin
+      steps   <= steps - 3'd1;
+      pending <= (steps == 3'd1) & block_valid;
+    end else begin
+      pending <= block_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (load_h) begin
+      subkey <= reflect(h);
+    end
+
+    if (pending) begin
+      accumulator <= accumulator_next;
+      operand     <= {first_operand[111:0], 16'd0};
+    end else if (steps != 3'd0) begin
+      accumulator <= accumulator_next;
+      if ((steps == 3'd1) & block_valid) begin
+        operand <= reflect(block);
+      end else begin
+        operand <= {operand[111:0], 16'd0};
+      end
+    end else begin
+      if (clear) begin
+        accumulator <= 128'd0;
+      end
+      if (block_valid) begin
+        operand <= reflect(block);
+      end
+    end
+  end
+
+  assign block_ready = ~pending & (steps <= 3'd1);
+  assign idle        = ~pending & (steps == 3'd0);
+  assign hash        = reflect(accumulator);
+
+endmodule
