@@ -771,23 +771,3 @@ module qid_reasm_tb;
   end
 
 endmodule
-
-// Behavioural model of the kit's clock-gate cell for simulation
-module ICGx1_ASAP7_75t_R (
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE,
-  output logic GCLK
-);
-
-  logic enable_latched;
-
-  always_latch begin
-    if (!CLK) begin
-      enable_latched = ENA || SE;
-    end
-  end
-
-  assign GCLK = CLK && enable_latched;
-
-endmodule
