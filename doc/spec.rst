@@ -101,7 +101,8 @@ its length, all in 12-bit arithmetic::
 
 The flow-tag index holds 64 entries of an entry number and a valid bit, indexed
 by ``f = tag[5:0] ^ tag[11:6] ^ tag[17:12] ^ tag[23:18] ^ tag[29:24] ^
-tag[31:30]``. It is written whenever an entry is allocated.
+tag[31:30]``. It is written at allocation and on every pass, as the rules
+below give.
 
 Lookup takes the first rule that applies:
 

@@ -42,7 +42,10 @@ module qid
   // Test
   input  logic         scan_en,
   input  logic         test_mode,
+  // Scan inputs reach the chains once they are stitched at layout
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0]  scan_out
 );
 

@@ -20,9 +20,9 @@ module qid_ghash (
 
   // Byte 0 in bits 7:0 to coefficient order, and back
   function automatic logic [127:0] reflect(input logic [127:0] value);
-    for (int index = 0; index < 16; index++) begin
+    for (int byte_index = 0; byte_index < 16; byte_index++) begin
       for (int bit_index = 0; bit_index < 8; bit_index++) begin
-        reflect[8*index+bit_index] = value[8*index+7-bit_index];
+        reflect[8*byte_index+bit_index] = value[8*byte_index+7-bit_index];
       end
     end
   endfunction
