@@ -350,7 +350,11 @@ by the pin itself, and every clock gate of the core is open. While
 ``presetn`` is low, ``apb_pready`` is low.
 
 Clock gates (``qid_clock_gate``, an ICG cell) serve each lane, each GHASH, the
-SHA-256 engine and the ClientHello output. ``scan_en`` opens every gate.
+SHA-256 engine, and the ClientHello output. The SHA-256 state and message
+window sit behind a second gate, since they change only every other cycle, and
+the four secret registers of the key-derivation sequencer have a gate each in
+place of hold multiplexers. ``scan_en`` opens every gate, and every gate is
+open while its domain is in reset.
 
 5 Unit interfaces
 =================
