@@ -51,18 +51,28 @@
   "bench": {
     "top": "qid_tb",
     "files": [
+      "tb/qid_tb_pkg.sv",
       "tb/qid_tb.sv"
     ],
     "inc": [
-      "tb"
+      "."
     ],
     "data": [
-      "tests/fixtures",
-      "tests/cases"
+      "tests/fixtures"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=split +seed=1",
+      "+test=flowtag +seed=1",
+      "+test=capacity +seed=1",
+      "+test=aging +seed=1",
+      "+test=sequential +seed=1",
+      "+test=reset_core +seed=1",
+      "+test=reset_apb +seed=1",
+      "+test=workload +seed=1",
+      "+test=key_latency +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -33,7 +33,7 @@ it. The bench runs are listed in the verification plan.
      - Read-modify-write of the first and last word of each CRYPTO frame, with
        write forwarding. Key-table words written once. One read-modify-write
        path for table updates, with a lookup bypass.
-     - bench runs ``split`` and ``shuffle``; the table pipeline model
+     - bench run ``split``; the table pipeline model
    * - R2
      - A derivation ends while both lanes stream held-key packets, and the
        hash-subkey job waits up to 772 cycles for an idle lane (2,642 cycles in
@@ -41,7 +41,7 @@ it. The bench runs are listed in the verification plan.
      - high
      - The job has priority and a busy lane takes it at its next block-pair
        boundary.
-     - bench run ``latency`` (``key_latency_cycles``)
+     - bench run ``key_latency`` (``key_latency_cycles``)
    * - R3
      - A client's later Initial carries the server's connection ID, misses,
        and starts a derivation from the wrong DCID that leaves a ready entry
@@ -49,13 +49,13 @@ it. The bench runs are listed in the verification plan.
      - medium
      - Flow-tag index on a DCID miss. An entry none of whose packets has passed
        is freed after a tag failure.
-     - bench run ``flows``
+     - bench run ``flowtag``
    * - R4
      - ``rst_n`` falls while lane 1 is gated off and the lane keeps stale
        state. At the first reset edges ``s_axis_tready`` still holds 1.
      - high
      - Clock gates open in reset. Handshake outputs cut by the raw reset pins.
-     - bench run ``resets``; four-state reset simulation
+     - bench runs ``reset_core`` and ``reset_apb``; four-state reset simulation
    * - R5
      - A timeout shorter than the derivation queue frees a deriving entry, and
        its keys land on another connection.
@@ -74,7 +74,7 @@ it. The bench runs are listed in the verification plan.
        pool.
      - medium
      - At most 8 ranges for each context in the shared pool.
-     - bench run ``hostile``
+     - bench run ``capacity``
    * - R8
      - Unit budgets leave out about 2,100 flops, and every fakeram input needs
        50 ps of hold against 32 to 44 ps of clock to output.
@@ -88,42 +88,42 @@ it. The bench runs are listed in the verification plan.
      - high
      - A failure only marks the entry. It is freed when its in-flight count
        reaches zero and none of its packets has passed.
-     - bench run ``flows``; the message model
+     - bench run ``flowtag``; the message model
    * - S2
      - Delivered entries hold their index until they age, so about a third of
        64 new connections sent one after another are lost as collisions.
      - high
      - A miss may replace a delivered entry with no packet in flight. Each DCID
        probes two indexes.
-     - bench run ``many``
+     - bench run ``sequential``
    * - S3
      - A new connection from the same socket (same flow tag, new DCID) after a
        delivered one is dropped as delivered, or decrypted with the old keys.
      - medium
      - The flow-tag rule skips delivered entries. A flow-tag match that fails
        its tag is looked up again by its own DCID and derives its own keys.
-     - bench run ``flows``
+     - bench runs ``split`` and ``flowtag``
    * - S4
      - A ClientHello in nine shuffled 100-byte frames needs five ranges, and the
        frame that opens the fifth is dropped although the client will not
        resend it.
      - medium
      - Range words shared as linked lists, at most 8 for each context.
-     - bench run ``shuffle``
+     - bench run ``split``
    * - S5
      - A duplicate Initial already past lookup reaches reassembly after the
        ClientHello was delivered, and the ClientHello is sent again.
      - medium
      - The entry is marked delivered before output starts, and reassembly
        discards CRYPTO data of delivered entries.
-     - bench run ``flows``
+     - bench run ``split``; the message model
    * - S6
      - No outcome is stated when all 16 contexts are in use, and a waiting
        frame would stall the frame parser and then the port.
      - medium
      - CRYPTO data that finds no free context is dropped and counted, and never
        stalls the parser.
-     - bench run ``hostile``
+     - bench run ``capacity``
 
 2 Remaining weaknesses
 ======================

@@ -1,0 +1,205 @@
+.. ============================================================================
+.. verification.rst : qid top-level testbench and test plan
+.. ============================================================================
+
+=====================
+qid Verification Plan
+=====================
+
+1 Testbench
+===========
+
+The top-level testbench ``qid_tb`` (``tb/qid_tb.sv`` with the package
+``tb/qid_tb_pkg.sv``) is written from the specification and treats ``qid`` as
+a black box at its ports. It instantiates the design once as ``dut`` with the
+default ``LANES = 2``, runs ``clk`` at the period given by ``+period_ns`` and
+``pclk`` at 10 ns, and selects one test with ``+test=NAME`` and a seed with
+``+seed=N``. Every run checks its own results and ends with ``BENCH PASS`` or
+stops at the first ``BENCH FAIL``. A cycle watchdog (400,000 cycles) and a
+bound on every wait end a run that hangs.
+
+The bench holds its own reference in SystemVerilog functions: AES-128, GCM,
+SHA-256, HMAC, HKDF-Expand-Label, the QUIC version 1 Initial key schedule
+(RFC 9001, section 5.2), header protection, and the building of long headers
+and frames. At time zero every run checks this reference against published
+figures typed into ``tests/fixtures/qid_reference.hex``, as the following table
+lists.
+
+=====================================================  ==========================
+Source                                                 Figure checked
+=====================================================  ==========================
+FIPS 197, appendix C.1                                 AES-128 block
+FIPS 180-2, appendix B.1                               SHA-256 of "abc"
+RFC 4231, section 4.3 (test case 2)                    HMAC-SHA-256
+The Galois/Counter Mode of Operation (GCM), appendix   AES-GCM ciphertext and tag
+B, test case 4
+RFC 9001, appendix A.1                                 client key, IV and HP key
+                                                       for DCID 8394c8f03e515708
+RFC 9001, appendix A.2                                 HP mask 437b9aec36 from
+                                                       its sample
+=====================================================  ==========================
+
+1.1 Stimulus
+------------
+
+Connections get random destination connection IDs of 8 to 20 bytes and random
+flow tags. Unless a test needs a collision, each new connection's ID is drawn
+so that its first table index (``h0`` of the specification, section 2.2) is
+unused since the last core reset, and its flow tag so that its flow-tag index
+is unused. Allocation and flow-tag lookups are then fixed by the specification
+whatever the timing, and the expected counts are exact.
+
+A connection's ClientHello is synthetic: handshake type 1, a 3-byte length and
+random body bytes, 40 to 2,048 bytes long. It is cut into CRYPTO frames at
+random unaligned offsets, spread over up to three packets, with frames shuffled
+inside a packet and packets sent in random order. The bench bounds the ranges
+that any one context can hold at once (four in random traffic, eight in
+directed cases), so that no expected frame meets ``RANGE_FULL``. Packets carry
+ACK (with and without ECN counts), PING, PADDING and CONNECTION_CLOSE frames,
+source connection IDs, tokens, packet numbers of 1 to 4 bytes, Length fields
+of 2, 4 or 8 bytes, non-minimal varint encodings and bytes after the packet
+end. The ingress stream has random ``tvalid`` gaps inside and between packets,
+and the egress stream random ``m_axis_tready`` backpressure.
+
+1.2 Checks
+----------
+
+Every ClientHello on ``m_axis`` is compared, bytes and ``tuser`` flow tag, with
+the expected ones. Order between connections is free, and each must arrive
+exactly once. The monitor also checks contiguous ``tkeep``, a constant flow
+tag within a ClientHello, and that a stalled beat holds until accepted. The 16
+counters are read over APB at the end of each run and compared with the counts
+the bench expects (the two tag-failure counters as their sum, since the lane is
+free), and STATUS must show no context in use. While ``rst_n`` is low,
+``s_axis_tready`` and ``m_axis_tvalid`` must be low, and while ``presetn`` is
+low, ``apb_pready`` must be low. No output is judged before the first reset.
+
+The APB master drives and samples on the falling edge of ``pclk``, so that
+its signals are stable at every rising edge.
+
+2 Runs
+======
+
+The sign-off list holds eleven runs. The following table gives what each
+checks and which review finding (R1 to R8 of the design review) or
+requirement it covers. Run times are for Verilator on the current RTL.
+
+========================  ===================================================  =========================  ======
+Run                       Checks                                               Covers                     Time
+========================  ===================================================  =========================  ======
+``test=random seed=1``    18 random connections, light gaps and                function, counters         0.4 s
+                          backpressure
+``test=random seed=2``    18 random connections, heavy backpressure            function, egress stalls    0.4 s
+``test=split``            ClientHello of 1,700 bytes split across two packets  R1, duplicate Initial,     0.7 s
+                          at bytes 1, 15, 17, 1,024, 1,131 and 1,699, both     flow-tag reuse
+                          orders; nine 100-byte frames at offsets 0, 200,
+                          400, 600, 800, 100, 300, 500, 700 in one packet;
+                          shuffled abutting frames; three packets out of
+                          order; a duplicate Initial during key derivation
+                          (one ClientHello, ``CRYPTO_LATE``); a packet after
+                          delivery (``DROP_DELIVERED``); a flow tag reused by
+                          a new connection after delivery
+``test=flowtag``          Later Initial with a new DCID on a known flow tag,   R3, tag failures           0.4 s
+                          decrypted with the first keys and starting no
+                          derivation (after and during derivation); a new
+                          connection on a live flow tag, retried on its own
+                          DCID; a retry that fails again; a forged Initial
+                          freeing its entry (STATUS live count); a tag
+                          failure while packets of the same connection are
+                          in flight; a failure after a pass keeping the keys
+``test=capacity``         17 incomplete ClientHellos (16 contexts, the 17th's  R7, contexts, header       0.6 s
+                          frames in ``NO_CONTEXT``, no stall, STATUS shows     and frame errors
+                          16); 64 one-byte frames on one connection (8
+                          ranges kept, 56 ``RANGE_FULL``) while another
+                          completes; three IDs on the same two indexes
+                          (``DROP_COLLISION``, then reuse of a delivered
+                          entry); bad version, type, DCID and SCID length 21,
+                          Length 19, Length past the end, token past the end;
+                          packets of 2,048, 2,748 and 3,448 bytes; unknown
+                          frame type and overlong frame (``FRAME_ERROR``);
+                          ``HELLO_BAD_TYPE``; ``HELLO_OVERSIZE`` by length
+                          field and by frame end
+``test=aging``            AGE_TIMEOUT rewritten 24 times between 0x8000 and    R5, R6                     0.5 s
+                          0x7FFF during traffic; timeout of two units against
+                          eight queued derivations, with a connection whose
+                          two indexes are held by aged deriving entries
+                          (``DROP_COLLISION``); timeout of one unit while
+                          packets are in the lanes; an idle incomplete
+                          connection aged out with its context; every entry
+                          aged at the end (``ENTRY_AGED``, STATUS zero)
+``test=sequential``       64 connections one at a time, each delivered before  table reuse                3.0 s
+                          the next, some flow tags reused, packets after
+                          delivery
+``test=reset_core``       Both resets at the minimum length (40 ns) from the   R4, resets                 0.6 s
+                          start state and an access in the first ``pclk``
+                          cycle after; three rounds of ``rst_n`` alone in
+                          mid-packet with beats offered throughout, core
+                          registers in error and ID and SCRATCH usable
+                          during core reset, a write in the first cycle after
+                          ``rst_n`` ends, counters zero after reset, then
+                          fresh traffic with exact counts
+``test=reset_apb``        Register map (ID, SCRATCH, AGE_TIMEOUT width,        R4, registers              1.3 s
+                          read-only writes, unmapped addresses with
+                          ``pslverr``); ``presetn`` alone three times in
+                          mid-traffic with an access in the first cycle after,
+                          core values and counts kept; ``rst_n`` at each
+                          ``clk`` cycle of a core register transfer, and
+                          ``presetn`` alone and both resets at each ``pclk``
+                          cycle, each 40 ns, with the outcome checked and
+                          both sides usable afterwards; traffic after
+``test=workload``         Ten warm connections, then back-to-back 1,200-byte   throughput, power          0.4 s
+                          Initials carrying ClientHellos of about 1,700 bytes  activity
+                          in two packets, after ten lead-in packets that fill
+                          the buffer; prints ``FIGURE
+                          payload_cycles_per_32_bytes``
+``test=key_latency``      Five new connections while held-key background       R2, key latency            1.8 s
+                          traffic keeps both lanes busy; prints ``FIGURE
+                          key_latency_cycles``
+========================  ===================================================  =========================  ======
+
+The eleven runs take about 8 seconds together.
+
+2.1 Figures
+-----------
+
+The throughput figure is the number of cycles between the acceptance of the
+first beat of the first measured packet and that of the packet after the last
+one, times 32, over the payload bytes of the measured packets (Length less the
+packet number length and 16). The ten lead-in packets are not measured, so
+that the ingress buffer is full and the figure is the steady rate. The limit
+is 12.0 and the expected value about 10.7.
+
+The key-latency figure is, for each new connection, the cycles from the last
+beat of its first packet to the first beat of its ClientHello, less the same
+for an identical packet of a connection whose keys are held, sent under the
+same load. The worst of five is printed. Background packets are paced at 1.1
+times the lane rate measured in the same run, after the buffer has drained, so
+that both lanes stay busy with a short queue. The limit is 2,000 cycles.
+
+The current RTL gives the figures in the following table.
+
+=================================  =====  ======  ============================
+Figure                             Limit  Result  Note
+=================================  =====  ======  ============================
+payload_cycles_per_32_bytes        12.0   11.54   seeds 1, 5, 6, 7: 11.51..11.54
+key_latency_cycles                 2,000  1,406   seeds 5, 6, 7: 1,623..1,888
+=================================  =====  ======  ============================
+
+3 Limits
+========
+
+The following are not covered by the bench:
+
+- A lane's clock gate cannot be seen at the ports, so a reset while a lane is
+  gated off happens in the reset runs only by chance of the traffic.
+- Pool exhaustion of the received ranges (eight hostile connections of eight
+  ranges each) is not tested. The lost ClientHello it causes is a known
+  weakness of the design.
+- Duplicate or retransmitted CRYPTO data arriving after delivery is only
+  tested for an exact duplicate sent during key derivation, where the count
+  of ``CRYPTO_LATE`` frames is fixed by the specification.
+- The key-latency figure is measured from the last beat of the packet, not
+  from the parsed header, and subtracts the queueing of a held-key packet.
+  Some queueing of the new packet overlaps key derivation, so the figure can
+  read below the derivation time itself.
+- Scan, ``test_mode`` and the four-state start are left to their own checks.
