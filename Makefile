@@ -12,7 +12,7 @@ RTL_FILES    := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open
 SRAM_MODELS  := $(wildcard sram/*.sv)
 UNIT_BENCHES := $(wildcard tb/unit/*_tb.sv)
 
-.PHONY: all lint unit bench model model-test ci signoff clean
+.PHONY: all lint unit xcheck bench mutants early model model-test ci clean
 
 all: lint unit model-test
 
@@ -38,6 +38,10 @@ unit:
 	  grep -q PASS $(BUILD)/unit/$$top.log; \
 	done
 
+# Four-state simulation: no control output unknown after reset
+xcheck:
+	scripts/xcheck.sh $(BUILD)/xcheck
+
 # -----------------------------------------------------------------------------
 # Models
 # -----------------------------------------------------------------------------
@@ -55,5 +59,19 @@ model-test:
 bench:
 	signoff run signoff/qid.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
+mutants:
+	signoff run signoff/qid.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
+
+early: flow-place-global
+	signoff run signoff/qid.toml --early $(BUILD)/flow/3_place_global.odb --out $(BUILD)/signoff/early
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+ci: lint model-test xcheck mutants flow-place-global flow-check early
+
 clean:
 	rm -rf $(BUILD)/*
+
+include flow/flow.mk

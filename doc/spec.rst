@@ -101,8 +101,8 @@ its length, all in 12-bit arithmetic::
 
 The flow-tag index holds 64 entries of an entry number and a valid bit, indexed
 by ``f = tag[5:0] ^ tag[11:6] ^ tag[17:12] ^ tag[23:18] ^ tag[29:24] ^
-tag[31:30]``. It is written at allocation and on every pass, as the rules
-below give.
+tag[31:30]``. It is written at allocation and on an entry's first pass, as the
+rules below give.
 
 Lookup takes the first rule that applies:
 
@@ -129,8 +129,10 @@ Lookup takes the first rule that applies:
 4. Otherwise the packet is dropped (``DROP_COLLISION``).
 
 Each hit and each flow-tag match refreshes the entry's timestamp. A queued
-packet raises the entry's in-flight count, and every packet that passes its tag
-writes its entry into the flow-tag index.
+packet raises the entry's in-flight count, and the first packet that passes
+on an entry writes the entry into the flow-tag index. A later pass does not,
+so that a late packet of an old connection can't take the index back from a
+new connection on the same flow tag.
 
 The table macro is read and written by lookups, by read-modify-write updates
 (timestamp, largest packet number) and by the aging sweep, through one port.

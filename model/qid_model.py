@@ -322,7 +322,7 @@ class Qid:
     run() does everything in arrival order.
     """
 
-    def __init__(self, flow_match_delivered=False, flow_index_keeps_proven=False):
+    def __init__(self):
         self.entries = [Entry() for _ in range(ENTRIES)]
         self.flow = [None] * 64
         self.contexts = [None] * CONTEXTS
@@ -330,8 +330,6 @@ class Qid:
         self.derive_queue = []
         self.queue = []
         self.hellos = []
-        self.flow_match_delivered = flow_match_delivered
-        self.flow_index_keeps_proven = flow_index_keeps_proven
 
     # ingress and lookup ------------------------------------------------------
 
@@ -385,17 +383,13 @@ class Qid:
                     return None
                 return self._queue(packet, index, False)
 
-        # rule 2
+        # rule 2, delivered entries included
         if not packet.retry:
             index = self.flow[flow_index(packet.tag)]
             if index is not None:
                 entry = self.entries[index]
-                if entry.tag == packet.tag and entry.state in (DERIVING, READY):
+                if entry.state != FREE and entry.tag == packet.tag:
                     return self._queue(packet, index, True)
-                if self.flow_match_delivered and entry.tag == packet.tag and entry.state == DELIVERED:
-                    entry.aged = False
-                    self.counters["DROP_DELIVERED"] += 1
-                    return None
 
         # rule 3
         for index in (h0, h1):
@@ -403,11 +397,12 @@ class Qid:
             if self._reusable(entry):
                 if entry.state != FREE:
                     self._free(index)
+                    entry = self.entries[index]
                 entry.state = DERIVING
                 entry.dcid = dcid
                 entry.tag = packet.tag
                 entry.keys = None
-                if not (self.flow_index_keeps_proven and self._proven(packet.tag)):
+                if not self._proven(packet.tag):
                     self.flow[flow_index(packet.tag)] = index
                 self.derive_queue.append((index, dcid))
                 return self._queue(packet, index, False)
@@ -493,11 +488,11 @@ class Qid:
 
         plain, number = result
         entry.marked = False
+        if not entry.pn_valid:
+            self.flow[flow_index(entry.tag)] = index
         if not entry.pn_valid or number > entry.largest_pn:
             entry.largest_pn = number
         entry.pn_valid = True
-        if self.flow_index_keeps_proven:
-            self.flow[flow_index(entry.tag)] = index
         frames, error = parse_frames(plain)
         for offset, data in frames:
             self._crypto(index, offset, data)

@@ -152,6 +152,68 @@ class RoundTrip(unittest.TestCase):
         self.assertEqual(block.state_of(b"\xcd" * 8), qm.FREE)
         self.assertEqual(block.state_of(self.dcid), qm.READY)
 
+    def test_later_initial_after_delivery(self):
+        server_cid = b"\x5c" * 8
+        keys = qm.derive_keys(self.dcid)
+        first = packets_for(self.hello, self.dcid, [])[0]
+        later = qm.build_initial(server_cid, b"\x02\x00\x00\x00\x00" + qm.crypto_frame(0, self.hello[:50]),
+                                 packet_number=1, keys=keys)
+        block = self.deliver([first, later])
+        self.assertEqual(block.hellos, [(self.hello, 0x1234)])
+        self.assertEqual(block.counters["KEYS_DERIVED"], 1)
+        self.assertEqual(block.counters["CRYPTO_LATE"], 1)
+        self.assertEqual(block.counters["DROP_DELIVERED"], 0)
+        self.assertEqual(block.counters["TAG_FAIL_LANE0"], 0)
+        self.assertEqual(block.state_of(self.dcid), qm.DELIVERED)
+        self.assertEqual(block.state_of(server_cid), qm.FREE)
+        self.assertTrue(all(entry.inflight == 0 for entry in block.entries))
+
+    def test_new_connection_on_same_socket(self):
+        old_index = qm.dcid_indexes(self.dcid)[0]
+        new_dcid = next(bytes([0x5E] * 7 + [i]) for i in range(256)
+                        if qm.dcid_indexes(bytes([0x5E] * 7 + [i]))[0] == old_index)
+        new_hello = qm.client_hello(700, fill=0x33)
+        block = self.deliver(packets_for(self.hello, self.dcid, []))
+        block.push(packets_for(new_hello, new_dcid, [])[0], 0x1234)
+        self.assertEqual(block.hellos, [(self.hello, 0x1234), (new_hello, 0x1234)])
+        self.assertEqual(block.counters["KEYS_DERIVED"], 2)
+        self.assertEqual(block.counters["TAG_FAIL_LANE0"], 0)
+        self.assertEqual(block.state_of(new_dcid), qm.DELIVERED)
+
+        # the delivered entry was reused, and the new connection holds the index
+        later = qm.build_initial(b"\x5d" * 8, b"\x01", packet_number=1, keys=qm.derive_keys(new_dcid))
+        block.push(later, 0x1234)
+        self.assertEqual(block.counters["KEYS_DERIVED"], 2)
+        self.assertEqual(block.counters["TAG_FAIL_LANE0"], 0)
+
+    def test_forged_retry_keeps_index(self):
+        server_cid = b"\x5c" * 8
+        keys = qm.derive_keys(self.dcid)
+        first = packets_for(self.hello, self.dcid, [100])[0]
+        forged = bytearray(qm.build_initial(server_cid, b"\x01", packet_number=1, keys=keys))
+        forged[-1] ^= 1
+        second = qm.build_initial(server_cid, qm.crypto_frame(100, self.hello[100:]), packet_number=2, keys=keys)
+
+        # before the first pass the pass restores the index, after it the allocation keeps it
+        for forged_first in (True, False):
+            with self.subTest(forged_first=forged_first):
+                block = qm.Qid()
+                first_packet = block.receive(first, 0x1234)
+                if not forged_first:
+                    block.derive()
+                    self.assertEqual(block.verdict(first_packet)[0], "pass")
+                forged_packet = block.receive(bytes(forged), 0x1234)
+                block.derive()
+                self.assertEqual(block.verdict(forged_packet)[0], "retry")
+                block.derive()
+                self.assertEqual(block.verdict(forged_packet)[0], "fail")
+                if forged_first:
+                    self.assertEqual(block.verdict(first_packet)[0], "pass")
+                block.push(second, 0x1234)
+                self.assertEqual(block.hellos, [(self.hello, 0x1234)])
+                self.assertEqual(block.counters["KEYS_DERIVED"], 2)
+                self.assertEqual(block.counters["TAG_FAIL_LANE0"], 1)
+
     def test_flipped_key_byte_fails(self):
         keys = dict(qm.derive_keys(self.dcid))
         keys["key"] = bytes([keys["key"][0] ^ 0x01]) + keys["key"][1:]

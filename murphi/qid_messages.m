@@ -4,7 +4,8 @@
 
 -- Every DCID hashes to h0 = 0 and h1 = 1, so the two entries are all the table
 -- has and every allocation collides. The ClientHello of each connection is
--- UNITS data units long, unit 0 holding the handshake header.
+-- UNITS data units long, unit 0 holding the handshake header. Connection 2 is
+-- a new connection from connection 0's socket, so it shares flow tag 0.
 
 const
   ENTRIES      : 2;
@@ -13,14 +14,17 @@ const
   SLOTS        : 2;
   ARRIVALS     : 5;
   LANES        : 2;
+  FORGER       : 3;
 
-  -- spec options (true: as the specification is written)
-  FLOW_MATCHES_DELIVERED  : true;    -- rule 2 also finds delivered entries and drops
-  FLOW_INDEX_KEEPS_PROVEN : true;    -- allocation keeps a proven entry, a pass writes the index
-  FLOW_TAGS_COLLIDE       : false;   -- both flow tags in one flow-tag index slot
+  -- both flow tags in one flow-tag index slot, a loss the design accepts
+  FLOW_TAGS_COLLIDE : false;
+
+  -- every pass writes the flow-tag index (as specified), else only an entry's first
+  INDEX_ON_EVERY_PASS : false;
 
 type
-  Conn     : 0..2;                   -- 2 is the forger
+  Conn     : 0..3;                   -- 3 is the forger
+  Flow     : 0..1;
   Entry    : 0..ENTRIES-1;
   Context  : 0..CONTEXTS-1;
   Unit     : 0..UNITS-1;
@@ -28,8 +32,8 @@ type
   FlowSlot : 0..1;
   Count    : 0..SLOTS;
 
-  Dcid     : enum { D0, D1, S0 };    -- client DCIDs of connections 0, 1; server CID of 0
-  Menu     : 0..5;
+  Dcid     : enum { D0, D1, D2, S0, S2 };   -- client DCIDs; server CIDs of 0 and 2
+  Menu     : 0..7;
   State    : enum { FREE, DERIVING, READY, DELIVERED };
   Stage    : enum { IDLE, LOOKUP, QUEUED, INLANE, STAGED, PARSED };
   CtxState : enum { CFREE, ATTACHED, STREAMING };
@@ -37,7 +41,7 @@ type
   EntryRec : record
     state    : State;
     dcid     : Dcid;
-    tag      : Conn;                 -- flow tag, named by the connection owning it
+    tag      : Flow;
     inflight : Count;
     marked   : boolean;
     passed   : boolean;
@@ -50,6 +54,7 @@ type
     entry     : Entry;
     flowmatch : boolean;
     retry     : boolean;
+    owed      : boolean;             -- its connection held the flow throughout
     keys      : Dcid;                -- key set the lane received
   end;
 
@@ -76,7 +81,9 @@ var
   kdf_count    : 0..ENTRIES;
   packets      : array [Slot] of Packet;
   arrivals     : 0..ARRIVALS;
-  started      : boolean;                           -- connection 0 has sent from D0
+  answered     : array [Conn] of boolean;           -- a packet of the connection has passed
+  delivered0   : boolean;                           -- connection 0's ClientHello has left
+  holder       : Conn;                              -- last connection proven on flow 0
   parser_busy  : boolean;
   parser_slot  : Slot;
   contexts     : array [Context] of CtxRec;
@@ -86,16 +93,22 @@ var
 -- packet menu
 -- -----------------------------------------------------------------------------
 
--- 0: connection 0, D0, unit 0        3: connection 1, D1, units 0..1
--- 1: connection 0, D0, units 0..1     4: forged on flow 0, DCID S0
--- 2: connection 0, S0, unit 1         5: forged on flow 0, DCID D0
+-- 0: connection 0, D0, unit 0         4: forged on flow 0, DCID S0
+-- 1: connection 0, D0, units 0..1      5: forged on flow 0, DCID D0
+-- 2: connection 0, S0, unit 1          6: connection 2, D2, units 0..1
+-- 3: connection 1, D1, units 0..1      7: connection 2, S2, unit 1
 
 function menu_conn(m: Menu): Conn;
 begin
-  if m <= 2 then return 0; elsif m = 3 then return 1; else return 2; end;
+  switch m
+    case 0, 1, 2: return 0;
+    case 3:       return 1;
+    case 6, 7:    return 2;
+    else          return 3;
+  end;
 end;
 
-function menu_tag(m: Menu): Conn;
+function menu_tag(m: Menu): Flow;
 begin
   if m = 3 then return 1; else return 0; end;
 end;
@@ -105,13 +118,15 @@ begin
   switch m
     case 0, 1, 5: return D0;
     case 3:       return D1;
+    case 6:       return D2;
+    case 7:       return S2;
     else          return S0;
   end;
 end;
 
 function menu_first(m: Menu): Unit;
 begin
-  if m = 2 then return 1; else return 0; end;
+  if m = 2 | m = 7 then return 1; else return 0; end;
 end;
 
 function menu_last(m: Menu): Unit;
@@ -124,24 +139,24 @@ begin
   switch d
     case D0: return 0;
     case D1: return 1;
-    else     return 2;
+    case D2: return 2;
+    else     return 3;
   end;
 end;
 
 -- the DCID that the client's keys are derived from
 function key_dcid(c: Conn): Dcid;
 begin
-  if c = 1 then return D1; else return D0; end;
+  switch c
+    case 1: return D1;
+    case 2: return D2;
+    else    return D0;
+  end;
 end;
 
-function flow_slot(t: Conn): FlowSlot;
+function flow_slot(t: Flow): FlowSlot;
 begin
   if FLOW_TAGS_COLLIDE then return 0; else return t; end;
-end;
-
-function live(e: Entry): boolean;
-begin
-  return table[e].state = DERIVING | table[e].state = READY;
 end;
 
 function lanes_busy(): 0..SLOTS;
@@ -222,10 +237,11 @@ begin
   table[e].aged        := false;
 end;
 
--- the flow-tag index holds an entry of this flow that has passed a packet
-function proven(f: FlowSlot; t: Conn): boolean;
+-- the flow-tag index names a ready or delivered entry of this flow that has passed
+function proven(f: FlowSlot; t: Flow): boolean;
 begin
-  return flow_valid[f] & table[flow_entry[f]].state != FREE
+  return flow_valid[f]
+       & (table[flow_entry[f]].state = READY | table[flow_entry[f]].state = DELIVERED)
        & table[flow_entry[f]].tag = t & table[flow_entry[f]].passed;
 end;
 
@@ -243,7 +259,7 @@ begin
   m := packets[s].menu;
 
   -- a genuine later Initial must not start a derivation while its connection is known
-  if menu_conn(m) != 2 & menu_dcid(m) != key_dcid(menu_conn(m)) then
+  if packets[s].owed & !packets[s].retry & menu_dcid(m) != key_dcid(menu_conn(m)) then
     for x: Entry do
       assert !(table[x].state != FREE & table[x].dcid = key_dcid(menu_conn(m))
                & flow_valid[flow_slot(menu_tag(m))] & flow_entry[flow_slot(menu_tag(m))] = x)
@@ -259,7 +275,7 @@ begin
   table[e].tag      := menu_tag(m);
   keys_written[e]   := false;
   undefine key_table[e];
-  if !(FLOW_INDEX_KEEPS_PROVEN & proven(flow_slot(menu_tag(m)), menu_tag(m))) then
+  if !proven(flow_slot(menu_tag(m)), menu_tag(m)) then
     flow_valid[flow_slot(menu_tag(m))] := true;
     flow_entry[flow_slot(menu_tag(m))] := e;
   end;
@@ -295,8 +311,12 @@ begin
     undefine packets[s];
     packets[s].stage := IDLE;
   end;
-  arrivals    := 0;
-  started     := false;
+  arrivals := 0;
+  for c: Conn do
+    answered[c] := false;
+  end;
+  delivered0  := false;
+  holder      := 0;
   parser_busy := false;
   undefine parser_slot;
   for c: Context do
@@ -307,90 +327,98 @@ begin
 end;
 
 -- -----------------------------------------------------------------------------
--- ingress: up to ARRIVALS packets from the menu, in any order and repeated
+-- connection lookup, section 2.2
 -- -----------------------------------------------------------------------------
 
-ruleset s: Slot; m: Menu do
-  rule "packet arrives"
-    packets[s].stage = IDLE
-    & arrivals < ARRIVALS
-    & (m != 2 | started)
-    & forall t: Slot do t >= s | packets[t].stage != IDLE end
-  ==>
-  begin
-    arrivals := arrivals + 1;
-    started  := started | m = 0 | m = 1;
-    packets[s].stage     := LOOKUP;
-    packets[s].menu      := m;
-    packets[s].retry     := false;
-    packets[s].flowmatch := false;
+procedure lookup(s: Slot);
+var m: Menu; d: Dcid; t: Flow; f: FlowSlot; done: boolean; hit_dcid: boolean; hit: Entry;
+begin
+  m := packets[s].menu;
+  d := menu_dcid(m);
+  t := menu_tag(m);
+  f := flow_slot(t);
+  done := false;
+
+  -- rule 1: DCID hit
+  for e: Entry do
+    if !done & table[e].state != FREE & table[e].dcid = d then
+      done := true;
+      if table[e].state = DELIVERED then
+        table[e].aged := false;
+        release(s);
+      else
+        queue_packet(s, e, false);
+      end;
+    end;
+  end;
+
+  hit_dcid := done;
+
+  -- rule 2: flow-tag match, delivered entries included
+  if !done & !packets[s].retry & flow_valid[f] then
+    hit := flow_entry[f];
+    if table[hit].state != FREE & table[hit].tag = t then
+      done := true;
+      queue_packet(s, hit, true);
+    end;
+  end;
+
+  -- a genuine packet whose connection holds proven keys must be given them
+  if !hit_dcid & packets[s].owed & !packets[s].retry then
+    for e: Entry do
+      assert !((table[e].state = READY | table[e].state = DELIVERED)
+               & table[e].passed & table[e].dcid = key_dcid(menu_conn(m))
+               & !(done & packets[s].entry = e))
+        "genuine Initial misses the proven keys of its connection";
+    end;
+  end;
+
+  -- rule 3: allocation
+  for e: Entry do
+    if !done & reusable(e) then
+      done := true;
+      allocate(s, e);
+    end;
+  end;
+
+  -- rule 4: collision
+  if !done then
+    release(s);
   end;
 end;
 
 -- -----------------------------------------------------------------------------
--- connection lookup, section 2.2
+-- ingress: up to ARRIVALS packets from the menu, in any order and repeated,
+-- each looked up as it arrives and retries at any later time
 -- -----------------------------------------------------------------------------
 
-ruleset s: Slot do
-  rule "lookup"
+-- A server CID is used only once the server has answered, which is long after
+-- the block passed the client's packet. Connection 2 opens on connection 0's
+-- socket only once connection 0's ClientHello is out, because two handshakes
+-- at once on one flow tag lose later Initials like a flow-tag index collision.
+ruleset s: Slot; m: Menu do
+  rule "packet arrives"
+    packets[s].stage = IDLE
+    & arrivals < ARRIVALS
+    & (m != 2 | answered[0])
+    & (m != 6 | delivered0)
+    & (m != 7 | answered[2])
+    & forall t: Slot do t >= s | packets[t].stage != IDLE end
+  ==>
+  begin
+    arrivals := arrivals + 1;
+    packets[s].menu      := m;
+    packets[s].retry     := false;
+    packets[s].flowmatch := false;
+    packets[s].owed      := menu_conn(m) != FORGER & (menu_tag(m) = 1 | holder = menu_conn(m));
+    lookup(s);
+  end;
+
+  rule "retry lookup"
     packets[s].stage = LOOKUP
   ==>
-  var m: Menu; d: Dcid; t: Conn; f: FlowSlot; done: boolean; hit: Entry;
   begin
-    m := packets[s].menu;
-    d := menu_dcid(m);
-    t := menu_tag(m);
-    f := flow_slot(t);
-    done := false;
-
-    -- rule 1: DCID hit
-    for e: Entry do
-      if !done & table[e].state != FREE & table[e].dcid = d then
-        done := true;
-        if table[e].state = DELIVERED then
-          table[e].aged := false;
-          release(s);
-        else
-          queue_packet(s, e, false);
-        end;
-      end;
-    end;
-
-    -- rule 2: flow-tag match
-    if !done & !packets[s].retry & flow_valid[f] then
-      hit := flow_entry[f];
-      if table[hit].state != FREE & table[hit].tag = t then
-        if live(hit) then
-          done := true;
-          queue_packet(s, hit, true);
-        elsif FLOW_MATCHES_DELIVERED & table[hit].state = DELIVERED then
-          done := true;
-          table[hit].aged := false;
-          release(s);
-        end;
-      end;
-    end;
-
-    -- a genuine packet whose connection holds proven keys must be given them
-    if !done & menu_conn(m) != 2 then
-      for e: Entry do
-        assert !(live(e) & table[e].passed & table[e].dcid = key_dcid(menu_conn(m)))
-          "genuine Initial misses the proven keys of its connection";
-      end;
-    end;
-
-    -- rule 3: allocation
-    for e: Entry do
-      if !done & reusable(e) then
-        done := true;
-        allocate(s, e);
-      end;
-    end;
-
-    -- rule 4: collision
-    if !done then
-      release(s);
-    end;
+    lookup(s);
   end;
 end;
 
@@ -444,16 +472,25 @@ ruleset s: Slot do
   begin
     m := packets[s].menu;
     e := packets[s].entry;
-    pass := menu_conn(m) != 2 & packets[s].keys = key_dcid(menu_conn(m));
+    pass := menu_conn(m) != FORGER & packets[s].keys = key_dcid(menu_conn(m));
     assert table[e].state = READY | table[e].state = DELIVERED "verdict for an entry without keys";
     assert table[e].inflight > 0 "verdict for an entry with no packet in flight";
 
     if pass then
       assert key_conn(table[e].dcid) = menu_conn(m) "entry serves two connections";
-      if FLOW_INDEX_KEEPS_PROVEN then
+      if INDEX_ON_EVERY_PASS | !table[e].passed then
         flow_valid[flow_slot(table[e].tag)] := true;
         flow_entry[flow_slot(table[e].tag)] := e;
       end;
+      if !table[e].passed & menu_tag(m) = 0 & holder != menu_conn(m) then
+        holder := menu_conn(m);
+        for x: Slot do
+          if packets[x].stage != IDLE & menu_tag(packets[x].menu) = 0 then
+            packets[x].owed := packets[x].owed & menu_conn(packets[x].menu) = holder;
+          end;
+        end;
+      end;
+      answered[menu_conn(m)] := true;
       table[e].passed := true;
       table[e].marked := false;
       packets[s].stage := STAGED;
@@ -487,12 +524,13 @@ begin
   for u: Unit do
     assert contexts[c].unit[u] & contexts[c].data[u] = owner "ClientHello delivered incomplete or mixed";
   end;
-  assert owner != 2 "forged ClientHello delivered";
+  assert owner != FORGER "forged ClientHello delivered";
   for x: Entry do
     assert !(table[x].state = DELIVERED & key_conn(table[x].dcid) = owner)
       "ClientHello delivered twice while its delivered entry stands";
   end;
   table[e].state := DELIVERED;
+  delivered0 := delivered0 | owner = 0;
   contexts[c].state := STREAMING;
   undefine contexts[c].entry;
   n := 0;

@@ -3,15 +3,17 @@
 -- =============================================================================
 
 -- One rule firing is one clock cycle. Both parts share the file and start from
--- their own start state, so the two state spaces add rather than multiply.
--- Every DCID hashes to h0 = 0 and h1 = 1.
+-- their own start states, so the state spaces add rather than multiply. Each
+-- part runs overlapped, with the bypass and forwarding below, and serial, one
+-- operation at a time with neither, as the RTL does. Every DCID hashes to
+-- h0 = 0 and h1 = 1.
 
 const
   WORDS      : 2;          -- reassembly words of the context
   BYTES      : 2;          -- byte lanes of a word
   FRAMES     : 3;
 
-  -- bypass and forwarding choices (false: not stated by the specification)
+  -- bypass and forwarding of the overlapped runs
   BYPASS_LOOKUP  : true;   -- a lookup sees updates in flight to its index
   BYPASS_UPDATE  : true;   -- an update's read sees updates in flight before it
   BYPASS_SWEEP   : true;   -- a sweep read sees updates in flight
@@ -78,6 +80,7 @@ type
 
 var
   part      : Part;
+  serial    : boolean;                   -- one operation at a time
 
   -- connection table
   macro     : array [Index] of Word;
@@ -171,6 +174,12 @@ begin
   return state[i] = FREE | (aged(w) & inflight[i] = 0 & state[i] != DERIVING);
 end;
 
+function table_busy(): boolean;
+begin
+  return probe.valid | pending.valid | sweep.stage != 0
+       | exists s: 1..3 do update[s].valid end;
+end;
+
 procedure clear_op(var o: Op);
 begin
   undefine o;
@@ -215,16 +224,16 @@ begin
 
   -- bypass: captured words take the write of this cycle
   if written then
-    if BYPASS_UPDATE & update[2].valid & update[2].index = windex then
+    if BYPASS_UPDATE & !serial & update[2].valid & update[2].index = windex then
       update[2].data := macro[windex];
     end;
-    if BYPASS_LOOKUP & probe.valid & probe.have0 & windex = 0 then
+    if BYPASS_LOOKUP & !serial & probe.valid & probe.have0 & windex = 0 then
       probe.h0 := macro[0];
     end;
-    if BYPASS_LOOKUP & probe.valid & probe.stage = 4 & windex = 1 then
+    if BYPASS_LOOKUP & !serial & probe.valid & probe.stage = 4 & windex = 1 then
       probe.h1 := macro[1];
     end;
-    if BYPASS_SWEEP & sweep.stage = 3 & sweep.index = windex then
+    if BYPASS_SWEEP & !serial & sweep.stage = 3 & sweep.index = windex then
       sweep.data := macro[windex];
     end;
   end;
@@ -233,7 +242,7 @@ begin
   if probe.valid & probe.stage = 4 & !pending.valid then
     w0 := probe.h0;
     w1 := probe.h1;
-    if BYPASS_LOOKUP then
+    if BYPASS_LOOKUP & !serial then
       w0 := unwritten(w0, 0);
       w1 := unwritten(w1, 1);
     end;
@@ -266,14 +275,14 @@ begin
   end;
 
   -- a lane verdict updates the largest packet number
-  if pass & !pending.valid & state[pi] = READY & inflight[pi] = 1 then
+  if pass & !pending.valid & (!serial | !table_busy()) & state[pi] = READY & inflight[pi] = 1 then
     submit(NUMBER, pi, NONE, pn);
   end;
 
   -- sweep decision
   if sweep.stage = 3 then
     w := sweep.data;
-    if BYPASS_SWEEP then
+    if BYPASS_SWEEP & !serial then
       w := unwritten(w, sweep.index);
     end;
     if state[sweep.index] = READY & inflight[sweep.index] = 0 & aged(w) then
@@ -321,13 +330,13 @@ begin
   end;
 
   -- new requests
-  if start_lookup & !probe.valid then
+  if start_lookup & !probe.valid & (!serial | !table_busy()) then
     probe.valid := true;
     probe.dcid  := d;
     probe.stage := 1;
     probe.have0 := false;
   end;
-  if sweep.stage = 0 then
+  if sweep.stage = 0 & (!serial | !table_busy()) then
     sweep.stage := 1;
     sweep.index := 1 - sweep.index;
   end;
@@ -447,7 +456,7 @@ begin
   -- stage 2: the stored word of the previous cycle's read, or the write in flight
   if rmw[2].valid & rmw[2].partial then
     line := ram_out;
-    if FORWARD_WRITE & rmw[3].valid & rmw[3].word = rmw[2].word then
+    if FORWARD_WRITE & !serial & rmw[3].valid & rmw[3].word = rmw[2].word then
       line := rmw[3].data;
     end;
     for l: Lane do
@@ -460,7 +469,7 @@ begin
   -- ClientHello output word read in the previous cycle
   if output_capture then
     streamed[output_word] := ram_out;
-    if FORWARD_WRITE & rmw[3].valid & rmw[3].word = output_word then
+    if FORWARD_WRITE & !serial & rmw[3].valid & rmw[3].word = output_word then
       streamed[output_word] := rmw[3].data;
     end;
     output_capture := false;
@@ -506,7 +515,7 @@ begin
   end;
 
   -- next word op of the frame being fed
-  if !rmw[1].valid & feed_count > 0 then
+  if !rmw[1].valid & feed_count > 0 & (!serial | !rmw[2].valid & !rmw[3].valid) then
     rmw[1] := feed[0];
     feed[0] := feed[1];
     undefine feed[1];
@@ -560,58 +569,64 @@ begin
   undefine streamed;
 end;
 
-startstate "connection table"
-begin
-  idle_all();
-  part := TABLE;
-  for i: Index do
-    macro[i].dcid  := NONE;
-    macro[i].pn    := 0;
-    macro[i].stamp := 0;
-    state[i]    := FREE;
-    inflight[i] := 0;
+ruleset overlap: boolean do
+  startstate "connection table"
+  begin
+    idle_all();
+    part := TABLE;
+    serial := !overlap;
+    for i: Index do
+      macro[i].dcid  := NONE;
+      macro[i].pn    := 0;
+      macro[i].stamp := 0;
+      state[i]    := FREE;
+      inflight[i] := 0;
+    end;
+    atomic := macro;
+    now := 0;
+    probe.valid := false;
+    for s := 1 to 3 do
+      update[s].valid := false;
+    end;
+    pending.valid := false;
+    sweep.stage := 0;
+    sweep.index := 1;
+    read_out := macro[0];
   end;
-  atomic := macro;
-  now := 0;
-  probe.valid := false;
-  for s := 1 to 3 do
-    update[s].valid := false;
-  end;
-  pending.valid := false;
-  sweep.stage := 0;
-  sweep.index := 1;
-  read_out := macro[0];
 end;
 
-startstate "reassembly"
-begin
-  idle_all();
-  part := REASM;
-  for w: WordIx do
-    for l: Lane do
-      ram[w][l] := 0;
-      streamed[w][l] := 0;
+ruleset overlap: boolean do
+  startstate "reassembly"
+  begin
+    idle_all();
+    part := REASM;
+    serial := !overlap;
+    for w: WordIx do
+      for l: Lane do
+        ram[w][l] := 0;
+        streamed[w][l] := 0;
+      end;
     end;
+    ram_out := ram[0];
+    for f := 1 to FRAMES do
+      arrived[f] := false;
+      order[f] := 0;
+    end;
+    accepted := 0;
+    for b: Byte do
+      received[b] := false;
+    end;
+    for n := 0 to 2 do
+      feed[n].valid := false;
+    end;
+    feed_count := 0;
+    for s := 1 to 3 do
+      rmw[s].valid := false;
+    end;
+    complete := false;
+    output := WORDS;
+    output_capture := false;
   end;
-  ram_out := ram[0];
-  for f := 1 to FRAMES do
-    arrived[f] := false;
-    order[f] := 0;
-  end;
-  accepted := 0;
-  for b: Byte do
-    received[b] := false;
-  end;
-  for n := 0 to 2 do
-    feed[n].valid := false;
-  end;
-  feed_count := 0;
-  for s := 1 to 3 do
-    rmw[s].valid := false;
-  end;
-  complete := false;
-  output := WORDS;
-  output_capture := false;
 end;
 
 -- -----------------------------------------------------------------------------
@@ -630,7 +645,8 @@ end;
 
 ruleset f: Frame; ready: boolean do
   rule "reassembly cycle"
-    part = REASM & (f = 0 | !arrived[f] & feed_count = 0)
+    part = REASM
+    & (f = 0 | !arrived[f] & feed_count = 0 & (!serial | forall s: 1..3 do !rmw[s].valid end))
   ==>
   begin
     reasm_cycle(f, ready);

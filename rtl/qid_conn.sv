@@ -569,7 +569,9 @@ module qid_conn
                         (op == OP_LOOKUP_LOAD)   | (op == OP_LOOKUP_CHECK) |
                         (op == OP_LOOKUP_DECIDE) | (op == OP_LOOKUP_COMMIT);
 
-  // Flow-tag index writes, on allocation and on every pass. An allocation
+  // Flow-tag index writes, on allocation and on an entry's first pass. A
+  // later pass must not write, or a late packet of an old connection takes
+  // the index back from a new connection on the same flow tag. An allocation
   // leaves the index alone while it names a proven entry of the same tag,
   // so that a forged packet's retry can't displace a live connection. The
   // write slot has its own register, apart from the read slot, because each
@@ -581,7 +583,7 @@ module qid_conn
     if (rst) begin
       index_write <= 1'b0;
     end else begin
-      index_write <= ((op == OP_LOOKUP_DECIDE) & reuse & ~flow_keep) | (op == OP_PASS_COMPARE);
+      index_write <= ((op == OP_LOOKUP_DECIDE) & reuse & ~flow_keep) | ((op == OP_PASS_COMPARE) & ~word[PN_VALID]);
     end
   end
 
