@@ -116,10 +116,15 @@ set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
 # Test ports
 # -----------------------------------------------------------------------------
 
+# scan_en = 0 deselects every scan input in func, so scan_in has no budget
+# of its own. It is timed from the mean arrival of its chain's clock, which
+# keeps the first flop of every chain constrained, with 0 ps early and 100 ps
+# late: the clock-to-output and port buffer of a driving register at the chip
+# level, since a late bound of 0 would stand for an ideal driver. Every
+# scan_out is gated by scan_en and stays low without a check.
 set scan_core [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay {*}$core_clock 0 $scan_core
-set_input_delay {*}$apb_clock  0 [get_ports {scan_in[15]}]
-
-# scan_in is timed from the mean clock arrival like any input, so that the
-# first flop of every chain is constrained, though scan_en = 0 deselects it.
-# Every scan_out is gated by scan_en and stays low without a check.
+set scan_apb  [get_ports {scan_in[15]}]
+set_input_delay {*}$core_clock -min 0   $scan_core
+set_input_delay {*}$core_clock -max 100 $scan_core
+set_input_delay {*}$apb_clock  -min 0   $scan_apb
+set_input_delay {*}$apb_clock  -max 100 $scan_apb

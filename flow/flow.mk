@@ -64,6 +64,9 @@ $(FLOW_STAMPS)/image:        $(FLOW_STAMPS)/place_detail flow/save_image.tcl flo
 
 flow-force:
 
+# The report stamps come from a pattern rule and must outlive the run
+.SECONDARY: $(FLOW_STAMPS)/report_place_global $(FLOW_STAMPS)/report_place_detail
+
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------

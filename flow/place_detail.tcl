@@ -1,5 +1,5 @@
 # =============================================================================
-# place_detail.tcl : port buffers, electrical repair and legal placement
+# place_detail.tcl : port buffers, repair and legal placement
 # =============================================================================
 
 source flow/read_design.tcl
@@ -12,16 +12,26 @@ foreach cell $dont_use {
 }
 estimate_parasitics -placement
 
+# -----------------------------------------------------------------------------
+# Electrical repair
+# -----------------------------------------------------------------------------
+
 # Port buffers, then slew, capacitance and fanout on the high-fanout nets
 # (reset, scan enable, clock-gate enables)
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design -max_wire_length 200
 
-# Legal rows, then mirroring for wire length
-# Cells packed into the channels between the reassembly macros need more
-# than the default reach to find a row
+# -----------------------------------------------------------------------------
+# Legal rows, setup repair on the legal placement, legal rows again
+# -----------------------------------------------------------------------------
+
 set_placement_padding -global -left 1 -right 1
-detailed_placement -max_displacement {1500 300}
+detailed_placement
+estimate_parasitics -placement
+
+# Clocks are ideal here, so only setup is repaired. Hold waits for the tree.
+repair_timing -setup -repair_tns 50
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 check_macros

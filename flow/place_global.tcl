@@ -1,5 +1,5 @@
 # =============================================================================
-# place_global.tcl : global placement of the standard cells
+# place_global.tcl : timing-driven global placement of the standard cells
 # =============================================================================
 
 source flow/read_design.tcl
@@ -12,8 +12,16 @@ foreach cell $dont_use {
 }
 check_macros
 
-# The cells take a fifth of the area beside the macros, so the target density
-# keeps each unit compact rather than spread over the free area
-global_placement -density 0.60 -pad_left 1 -pad_right 1
+# With the one-site pads the cells take about half the free area, and the
+# target density sits just above that. At 0.60 the placer diverged (its
+# overflow rose again from 0.25 to 0.63 and the wire length grew thirtyfold),
+# with timing-driven passes and without. The timing-driven passes weight the
+# nets of the worst paths, and the buffers of their repair of slew and
+# capacitance stay in the netlist.
+global_placement \
+  -timing_driven \
+  -density     0.52 \
+  -pad_left    1 \
+  -pad_right   1
 
 write_db $stage_output

@@ -136,22 +136,68 @@ for key, insts in sorted(macros.items()):
 # Keep-outs
 # -----------------------------------------------------------------------------
 
-# A 2 um halo round every macro, and a half-density band of 5 um in front of
-# every pin edge to leave room for the hold buffers of the macro inputs
+# A 2 um halo round every macro. In front of every pin edge, a soft blockage
+# keeps global placement out and leaves the band to the hold and repair
+# buffers of the macro pins, which legalization may put there. A partial
+# blockage would not do: the legalizer treats it as full, so the cells that
+# global placement spreads into it have nowhere to go.
 halo = um(2.0)
 band = um(5.0)
-for inst in block.getInsts():
-    if not inst.getMaster().isBlock():
-        continue
-    inst.setHalo(halo, halo, halo, halo, False)
-    box = inst.getBBox()
-    pins_east = inst.getOrient() in ("MY", "R180")
-    if pins_east:
-        xa, xb = box.xMax() + halo, box.xMax() + halo + band
-    else:
-        xa, xb = box.xMin() - halo - band, box.xMin() - halo
-    blockage = odb.dbBlockage_create(block, max(xa, x0), box.yMin(), min(xb, x1), box.yMax())
-    blockage.setMaxDensity(50.0)
 
+# A channel that leaves less than this between its bands holds no logic of
+# its own: it is soft-blocked from side to side, so that global placement
+# puts the logic that serves its pins at the channel's mouth.
+least_free = um(10.0)
+
+boxes = []
+for inst in block.getInsts():
+    if inst.getMaster().isBlock():
+        inst.setHalo(halo, halo, halo, halo, False)
+        boxes.append((inst, inst.getBBox()))
+
+
+def pins_east(inst):
+    return inst.getOrient() in ("MY", "R180")
+
+
+def facing(inst, box):
+    """What lies across the channel in front of the pins: the next macro of
+    the same row, or else the core edge."""
+    east = pins_east(inst)
+    across, limit = None, x1 if east else x0
+    for other, obox in boxes:
+        if other == inst or obox.yMin() >= box.yMax() or obox.yMax() <= box.yMin():
+            continue
+        if east and box.xMax() <= obox.xMin() < limit:
+            across, limit = other, obox.xMin()
+        if not east and limit < obox.xMax() <= box.xMin():
+            across, limit = other, obox.xMax()
+    return across, limit
+
+
+soft = 0
+for inst, box in boxes:
+    across, limit = facing(inst, box)
+    east = pins_east(inst)
+    near = box.xMax() + halo if east else box.xMin() - halo
+    far = limit if across is None else limit - halo if east else limit + halo
+    pins_both_sides = across is not None and pins_east(across) != east
+    free = abs(far - near) - band - (band if pins_both_sides else 0)
+    if free < least_free:
+        # A channel with pins on both sides is blocked once, from its west macro
+        if pins_both_sides and not east:
+            continue
+        xa, xb = sorted((near, far))
+        label = "channel"
+    else:
+        xa, xb = sorted((near, near + band if east else near - band))
+        label = "band"
+    blockage = odb.dbBlockage_create(block, max(xa, x0), box.yMin(), min(xb, x1), box.yMax())
+    blockage.setSoft()
+    soft += 1
+    print(f"place_macros: soft {label:7s} {inst.getName():45s} "
+          f"{max(xa, x0) / dbu:8.3f} to {min(xb, x1) / dbu:8.3f}")
+
+print(f"place_macros: {soft} soft blockages")
 print(f"place_macros: {placed} macros placed")
 design.writeDb(os.environ["STAGE_OUTPUT"])

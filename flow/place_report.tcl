@@ -17,3 +17,8 @@ check_constraints $mode
 if {$mode eq "func"} {
   report_stage_timing $stage
 }
+
+# Worst paths by unit, for the RTL owners, once cells are legal
+if {$mode eq "func" && $stage eq "place_detail"} {
+  report_unit_paths $stage
+}

@@ -24,5 +24,7 @@ if {[file extension $stage_input] eq ".odb"} {
   link_design $design
 }
 
-# Wire estimates at the slow corner
+# Wire estimates at the slow corner. The platform's clock wire (51 ohm/um) is
+# far above the M5 that the clock tree is routed on, so clocks take M5.
 source $platform/setRC.tcl
+set_wire_rc -clock -layer M5

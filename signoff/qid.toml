@@ -62,4 +62,4 @@ reason = "scan flops are swapped and chains stitched after placement"
 [[timing.port]]
 name     = ["scan_in*"]
 modes    = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
