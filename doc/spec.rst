@@ -400,3 +400,99 @@ the packet and is at most 2,048. On the ``crypto_*`` interface a header beat
 flag. The data beats (type 1) follow, with data byte 0 in bits 7:0 of the first
 beat and ``ceil(length / 16)`` beats in all. An end beat (type 2) closes each
 packet.
+
+6 Budgets
+=========
+
+6.1 Timing
+----------
+
+Every loop is closed in the RTL for 0.941 ns at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV, 28 ps setup uncertainty, scan flops and clock gates. The
+structures that set the clock are listed in the following table.
+
+======================  =======================================================
+Path                    Structure
+======================  =======================================================
+SHA-256 round           two register stages a round: stage one forms h + K + W
+                        (one round ahead), Sigma, Ch and Maj in carry-save
+                        form, stage two completes a and e
+AES round               two stages a round (SubBytes, then ShiftRows,
+                        MixColumns and AddRoundKey), two blocks in flight,
+                        round keys expanded on the fly and shared
+GHASH step              one 16-bit digit of H a cycle, 8 cycles a block
+Macro reads             about 240 ps clock to output with the 10% derate, then
+                        a flop with at most a multiplexer in front
+Stream and APB ports    a flop on every port, skid buffers on both streams
+======================  =======================================================
+
+6.2 Key-derivation latency
+--------------------------
+
+The specification allows 2,000 cycles from the parsed header to the keys in
+the table. A derivation takes 1,821 cycles (14 compressions of 130 cycles and
+one capture cycle). The lookup takes 12 cycles, the hash-subkey job about 40
+(up to 20 waiting for a block-pair boundary, then one block with the new key),
+and the key-table writes and the state update a few more, so about 1,880 cycles
+are expected. The bench measures the extra latency at the ports while both
+lanes are busy (``key_latency_cycles``).
+
+6.3 Throughput
+--------------
+
+The specification asks for 32 payload bytes per 12 cycles with keys held. A
+lane takes 801 cycles for a 1,200-byte Initial: about 30 cycles before the
+first block pair (sample reads, the mask block, packet number decoding), 37
+block pairs of 20 cycles, and about 24 cycles for the last block, the length
+block and the tag. Two lanes then carry 32 bytes in about 11.1 cycles. The
+bench measures 11.54 cycles at the ports, input parse and dispatch included.
+
+6.4 Size
+--------
+
+The first synthesis gave 109,353 cells, about twice the specification's
+52,000. Each lane is 26,000 cells (the 20 table S-boxes alone 7,200), and the
+connection table, dispatch and reassembly hold more state in flops than the
+plan counted. The plan sets ``LANES`` to the count nearest 52,000 cells, which
+would be one lane (about 83,000 cells). One lane carries 32 bytes in about 22
+cycles against the required 12, so two lanes are built and the count is
+reported as it stands. The macros take 24,419 um2.
+
+7 Floorplan
+===========
+
+The core is sized from the synthesized cell area, with flops counted at the
+area of their scan twins, and the macro area at 50% utilization and an aspect
+of 1.6 to 1 (width to height). This gives a core of 347.4 x 217.1 um, with a
+margin of eight rows (2.16 um) to the die on every side. The packet flows from
+west to east:
+
+- The ingress buffer's four macros stand at the west, two against the north
+  edge and two against the south edge, back to back with their pins facing
+  the logic.
+- The key and connection tables stand west of centre, 22 um from the ingress
+  buffer's pin edge.
+- Lane 0 lies in the north half and lane 1 in the south half of the middle
+  third, each staging macro beside its lane.
+- The eight reassembly macros stand in the east third in two pairs on each
+  edge, 18 um apart.
+- The middle band carries the west-to-east buses and holds no macro.
+
+Every macro has a 2 um halo. A soft placement blockage of 5 um in front of each
+pin edge keeps global placement out and leaves the room to the hold and repair
+buffers of the macro pins. A channel that leaves less than 10 um between its
+bands is soft-blocked from side to side, so that the logic serving those pins
+sits at the channel's mouth.
+
+The ingress stream pins are on M4 at mid-height of the west edge and the
+egress stream pins at mid-height of the east edge. APB, scan, clock and reset
+pins are on M5 along the south edge, where no macro sits. No pin is on the
+north edge.
+
+Signals route on M2 to M7. Every third M7 track carries a routing blockage of
+one wire width, kept free for the chip's result buses that cross the block.
+
+The power grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, one-
+track M7 straps on free tracks only, and M8 and M9 straps 1.6 um wide at a
+21.6 um pitch, which are the block's power pins. The macros' M4 power pins are
+joined by the M5 straps.

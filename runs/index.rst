@@ -1,0 +1,57 @@
+.. ============================================================================
+.. index.rst : table of qid implementation runs
+.. ============================================================================
+
+========
+qid Runs
+========
+
+Each run that decided something is listed in the following table, failed
+runs included, with a record of its own. Timing is at the slow corner (SS,
+0.63 V, 100 C) in ``func`` mode with 5% OCV and 28 ps setup uncertainty.
+Before the clock tree, clocks are ideal and wires are estimated from
+placement, and the SRAM timing rests on their typical-only Liberty with a 10%
+derate, so every figure here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - :doc:`r01_synthesis`
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 109,353
+     - 12,780
+   * - :doc:`r02_placement_stand_in`
+     - detailed placement, failed (DPL-0036)
+     - -7,596 (global)
+     - -3,352 (global)
+     - -2.5
+     - not run
+     - not run
+     - 47,140
+     - n/a
+   * - :doc:`r03_detailed_placement`
+     - detailed placement
+     - -31.0
+     - -0.058
+     - +17.3 (ideal clocks)
+     - not run
+     - not run
+     - 123,418
+     - n/a
+
+The bench, mutant and model runs that decided the RTL are recorded in
+:doc:`r04_bench_and_mutants`.

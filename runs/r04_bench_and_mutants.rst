@@ -1,0 +1,72 @@
+.. ============================================================================
+.. r04_bench_and_mutants.rst : bench, mutant, model and four-state runs
+.. ============================================================================
+
+====================================
+R04 Bench, Mutants and Model Checks
+====================================
+
+Bench
+=====
+
+``signoff run signoff/qid.toml --only lock,design,bench`` on commit ``a18d23d``
+passed all 11 runs in 127 s and gave the two locked figures:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 127 s
+   figures: bench_payload_cycles_per_32_bytes=11.54 bench_key_latency_cycles=1406
+
+The throughput figure is held to 12.0 and the key latency to 2,000 cycles.
+Seeds 5 to 7 of the key-latency run read 1,623 to 1,888 cycles, which leaves
+little margin. The figure is measured from the last beat of the packet, so it
+includes the header parse and lookup.
+
+Mutants
+=======
+
+The first mutant run (``make mutants``, 8 cores, 8 min 47 s) caught the
+required share of the draw over all modules and failed the control draw:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 524 s
+         fail control: 55 % (at least 70), 11 of 20 caught (1 others proved equivalent, 1 set aside)
+
+The survivors sit in per-entry logic of the connection table (each mutant
+touches one of 64 entries, and the bench reaches few of them with the failing
+case), in reassembly (a frame write and an output read on one macro, freed
+range words, the end of a multi-beat frame), in the frame parser (a frame
+ending exactly at byte 2,048) and in the reset synchronizer that carries the
+core reset to ``pclk``. Each gets a better test. The interface document now
+states the exact ``pclk`` edge after which a core register answers, so that
+the bench can test it.
+
+Models
+======
+
+``make model`` (Rumur, four threads) passed both models on the adopted rules:
+
+.. code-block:: text
+
+   qid_messages: PASS, 3915513 states, 18665381 rules fired in 133s.
+   qid_table_pipeline: PASS, 918298 states, 16524800 rules fired in 13s.
+
+The message model failed on the earlier rule that every pass writes the
+flow-tag index, which the specification then dropped (``doc/models.rst``,
+section 3.8). ``make model-test`` runs the reference model's 21 tests in
+0.02 s. A flipped key byte in the RFC 9001 figures makes one fail.
+
+Four-state check
+================
+
+``make xcheck`` elaborates the RTL with Yosys and runs it in Icarus from
+unknown state. No control output is unknown after reset:
+
+.. code-block:: text
+
+   XCHECK PASS
+
+With the reset of the ``pready`` flop removed in a scratch copy, the same run
+printed ``XCHECK FAIL 224 cycles with unknown control outputs`` and the make
+target failed.
