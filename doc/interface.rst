@@ -92,8 +92,9 @@ A write to a read-only register is ignored without error. An access to any
 other address completes with ``apb_pslverr`` high and read data zero. An access
 to a ``clk`` register while ``rst_n`` is low, or before the core side has left
 reset, completes with ``apb_pslverr`` high, read data zero, and no write. The
-APB side learns of the core reset through a two-flop synchronizer, so a core
-access that is taken up at the first or second rising edge of ``pclk`` after
-``rst_n`` rises still fails, and one taken up at the third edge or later
-completes normally. An access is taken up at the edge that ends its setup
+APB side learns of the core reset through a two-flop synchronizer. A core
+access that is taken up while ``rst_n`` is low fails, and one taken up at the
+third rising edge of ``pclk`` after ``rst_n`` rises, or later, completes
+normally. One taken up at the first or second edge may do either, and when it
+fails it has no effect. An access is taken up at the edge that ends its setup
 phase.

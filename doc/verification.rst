@@ -54,11 +54,13 @@ random body bytes, 40 to 2,048 bytes long. It is cut into CRYPTO frames at
 random unaligned offsets, spread over up to three packets, with frames shuffled
 inside a packet and packets sent in random order. The bench bounds the ranges
 that any one context can hold at once (four in random traffic, eight in
-directed cases), so that no expected frame meets ``RANGE_FULL``. Packets carry
-ACK (with and without ECN counts), PING, PADDING and CONNECTION_CLOSE frames,
-source connection IDs, tokens, packet numbers of 1 to 4 bytes, Length fields
-of 2, 4 or 8 bytes, non-minimal varint encodings and bytes after the packet
-end. The ingress stream has random ``tvalid`` gaps inside and between packets,
+directed cases), so that no expected frame meets ``RANGE_FULL``. Where a
+rule depends on the table index, the connection ID is drawn for a chosen first
+index instead, so that a test can place one connection on every entry.
+Packets carry ACK (with and without ECN counts), PING, PADDING and
+CONNECTION_CLOSE frames, source connection IDs, tokens, packet numbers of 1 to
+4 bytes, Length fields of 2, 4 or 8 bytes, non-minimal varint encodings and
+bytes after the packet end. The ingress stream has random ``tvalid`` gaps inside and between packets,
 and the egress stream random ``m_axis_tready`` backpressure.
 
 1.2 Checks
@@ -74,6 +76,12 @@ free), and STATUS must show no context in use. While ``rst_n`` is low,
 ``s_axis_tready`` and ``m_axis_tvalid`` must be low, and while ``presetn`` is
 low, ``apb_pready`` must be low. No output is judged before the first reset.
 
+Every run ends by setting ``AGE_TIMEOUT`` to one unit. With nothing in flight,
+every live entry must then age out: STATUS must reach zero live entries within
+8,000 cycles, and ``ENTRY_AGED`` must grow by the live count read before. An
+in-flight count that never returns to zero keeps its entry live and fails the
+run.
+
 The APB master drives and samples on the falling edge of ``pclk``, so that
 its signals are stable at every rising edge.
 
@@ -87,29 +95,41 @@ requirement it covers. Run times are for Verilator on the current RTL.
 ========================  ===================================================  =========================  ======
 Run                       Checks                                               Covers                     Time
 ========================  ===================================================  =========================  ======
-``test=random seed=1``    18 random connections, light gaps and                function, counters         0.4 s
+``test=random seed=1``    18 random connections, light gaps and                function, counters         0.6 s
                           backpressure
-``test=random seed=2``    18 random connections, heavy backpressure            function, egress stalls    0.4 s
-``test=split``            ClientHello of 1,700 bytes split across two packets  R1, duplicate Initial,     0.7 s
-                          at bytes 1, 15, 17, 1,024, 1,131 and 1,699, both     flow-tag reuse
-                          orders; nine 100-byte frames at offsets 0, 200,
+``test=random seed=2``    18 random connections, heavy backpressure            function, egress stalls    0.6 s
+``test=split``            ClientHello of 1,700 bytes split across two packets  R1, duplicate Initial,     1.3 s
+                          at bytes 1, 15, 17, 1,024, 1,131 and 1,699, both     flow-tag reuse,
+                          orders; nine 100-byte frames at offsets 0, 200,      reassembly port sharing
                           400, 600, 800, 100, 300, 500, 700 in one packet;
                           shuffled abutting frames; three packets out of
                           order; a duplicate Initial during key derivation
                           (one ClientHello, ``CRYPTO_LATE``); a packet after
                           delivery (``DROP_DELIVERED``); a flow tag reused by
-                          a new connection after delivery
-``test=flowtag``          Later Initial with a new DCID on a known flow tag,   R3, tag failures           0.4 s
-                          decrypted with the first keys and starting no
+                          a new connection after delivery; 16 ClientHellos
+                          closed by a frame at offset 0 of 3 to 25 beats
+                          behind 0 to 15 PADDING bytes, between 1,000-byte
+                          packets on both lanes; a ClientHello streaming out
+                          under 92% backpressure while frames of the other
+                          context of its macro are written, both ways round
+``test=flowtag``          Later Initial with a new DCID on a known flow tag,   R3, tag failures, entry    2.7 s
+                          decrypted with the first keys and starting no        state on every index
                           derivation (after and during derivation); a new
                           connection on a live flow tag, retried on its own
                           DCID; a retry that fails again; a forged Initial
                           freeing its entry (STATUS live count); a tag
                           failure while packets of the same connection are
-                          in flight; a failure after a pass keeping the keys
-``test=capacity``         17 incomplete ClientHellos (16 contexts, the 17th's  R7, contexts, header       0.6 s
-                          frames in ``NO_CONTEXT``, no stall, STATUS shows     and frame errors
-                          16); 64 one-byte frames on one connection (8
+                          in flight; a failure after a pass keeping the keys.
+                          Then every table index: 64 connections opened by a
+                          packet without CRYPTO data beside two forged
+                          packets; their ClientHellos in groups of eight, the
+                          pieces mixed with two forged packets of each
+                          connection (STATUS 64 live); a forged Initial alone
+                          taking over and freeing each delivered entry
+                          (STATUS zero)
+``test=capacity``         17 incomplete ClientHellos (16 contexts, the 17th's  R7, contexts, header       1.2 s
+                          frames in ``NO_CONTEXT``, no stall, STATUS shows     and frame errors,
+                          16); 64 one-byte frames on one connection (8         size limits
                           ranges kept, 56 ``RANGE_FULL``) while another
                           completes; three IDs on the same two indexes
                           (``DROP_COLLISION``, then reuse of a delivered
@@ -117,9 +137,12 @@ Run                       Checks                                               C
                           Length 19, Length past the end, token past the end;
                           packets of 2,048, 2,748 and 3,448 bytes; unknown
                           frame type and overlong frame (``FRAME_ERROR``);
-                          ``HELLO_BAD_TYPE``; ``HELLO_OVERSIZE`` by length
-                          field and by frame end
-``test=aging``            AGE_TIMEOUT rewritten 24 times between 0x8000 and    R5, R6                     0.5 s
+                          ``HELLO_BAD_TYPE``; a 2,048-byte ClientHello whose
+                          last frame ends exactly at byte 2,048 (offset
+                          2,040); a frame ending at byte 2,049 (offset 2,044)
+                          and ``HELLO_OVERSIZE`` by length field and by frame
+                          end
+``test=aging``            AGE_TIMEOUT rewritten 24 times between 0x8000 and    R5, R6                     0.7 s
                           0x7FFF during traffic; timeout of two units against
                           eight queued derivations, with a connection whose
                           two indexes are held by aged deriving entries
@@ -127,37 +150,43 @@ Run                       Checks                                               C
                           packets are in the lanes; an idle incomplete
                           connection aged out with its context; every entry
                           aged at the end (``ENTRY_AGED``, STATUS zero)
-``test=sequential``       64 connections one at a time, each delivered before  table reuse                3.0 s
+``test=sequential``       64 connections one at a time, each delivered before  table reuse, range pool    2.0 s
                           the next, some flow tags reused, packets after
-                          delivery
-``test=reset_core``       Both resets at the minimum length (40 ns) from the   R4, resets                 0.6 s
+                          delivery. Most ClientHellos are sent as alternate
+                          pieces first, so that their contexts hold up to
+                          three disjoint ranges, and far more than 64 range
+                          words pass through the pool
+``test=reset_core``       Both resets at the minimum length (40 ns) from the   R4, resets                 0.7 s
                           start state and an access in the first ``pclk``
                           cycle after; three rounds of ``rst_n`` alone in
                           mid-packet with beats offered throughout, core
                           registers in error and ID and SCRATCH usable
                           during core reset, a write in the first cycle after
                           ``rst_n`` ends, counters zero after reset, then
-                          fresh traffic with exact counts
-``test=reset_apb``        Register map (ID, SCRATCH, AGE_TIMEOUT width,        R4, registers              1.3 s
+                          fresh traffic with exact counts; core reads and
+                          writes taken up at the last ``pclk`` edge of
+                          ``rst_n`` (``pslverr``, no write) and at the first,
+                          second and third edges after it rises
+``test=reset_apb``        Register map (ID, SCRATCH, AGE_TIMEOUT width,        R4, registers              0.9 s
                           read-only writes, unmapped addresses with
                           ``pslverr``); ``presetn`` alone three times in
-                          mid-traffic with an access in the first cycle after,
-                          core values and counts kept; ``rst_n`` at each
-                          ``clk`` cycle of a core register transfer, and
+                          mid-traffic with an access in the first cycle
+                          after, core values and counts kept; ``rst_n`` at
+                          each ``clk`` cycle of a core register transfer, and
                           ``presetn`` alone and both resets at each ``pclk``
                           cycle, each 40 ns, with the outcome checked and
                           both sides usable afterwards; traffic after
-``test=workload``         Ten warm connections, then back-to-back 1,200-byte   throughput, power          0.4 s
+``test=workload``         Ten warm connections, then back-to-back 1,200-byte   throughput, power          0.7 s
                           Initials carrying ClientHellos of about 1,700 bytes  activity
                           in two packets, after ten lead-in packets that fill
                           the buffer; prints ``FIGURE
                           payload_cycles_per_32_bytes``
-``test=key_latency``      Five new connections while held-key background       R2, key latency            1.8 s
+``test=key_latency``      Five new connections while held-key background       R2, key latency            1.2 s
                           traffic keeps both lanes busy; prints ``FIGURE
                           key_latency_cycles``
 ========================  ===================================================  =========================  ======
 
-The eleven runs take about 8 seconds together.
+The eleven runs take about 13 seconds together.
 
 2.1 Figures
 -----------
@@ -181,9 +210,50 @@ The current RTL gives the figures in the following table.
 =================================  =====  ======  ============================
 Figure                             Limit  Result  Note
 =================================  =====  ======  ============================
-payload_cycles_per_32_bytes        12.0   11.54   seeds 1, 5, 6, 7: 11.51..11.54
-key_latency_cycles                 2,000  1,406   seeds 5, 6, 7: 1,623..1,888
+payload_cycles_per_32_bytes        12.0   11.49   seed 1
+key_latency_cycles                 2,000  1,546   seed 1
 =================================  =====  ======  ============================
+
+2.2 Mutants
+-----------
+
+The sign-off mutant check on the current RTL catches 27 of 30 mutants in the
+draw over all modules (26 required) and 17 of 20 in the control-logic draw
+(14 required). The survivors are listed in the following table with the
+reason that no port test catches them.
+
+=======================================  =====================================
+Survivor                                 Reason
+=======================================  =====================================
+Reassembly skip state ending at once     The data beats of a discarded frame
+(end condition stuck at 1)               then arrive in the idle state, which
+                                         takes only header beats, so they are
+                                         discarded all the same
+Reassembly header decode with type bit   Makes data beats look like headers,
+0 stuck at 0                             but only the idle state decodes
+                                         headers and no data beat reaches it
+Range macro on the inverted clock        Inputs come from flops and are stable
+                                         at the falling edge, and read data is
+                                         taken by the next rising edge, so
+                                         every read and write keeps its cycle
+                                         order. Data is only earlier within a
+                                         cycle, which no flop samples
+Output read blocked by every frame       Delays ClientHello beats only. Data,
+operation                                order and handshake are unchanged,
+                                         and egress timing is not specified
+Entry in-flight test in the hold case    When a packet is queued and another
+stuck at 0 (one entry)                   leaves in the same cycle the count is
+                                         at least one, so the term is 0 anyway
+Leave queue holding one position on a    Shows only when packets of
+pop                                      different entries leave in the same
+                                         cycles. The entry sweep makes that
+                                         likely but cannot force it, so the
+                                         catch depends on the timing of the
+                                         lanes
+=======================================  =====================================
+
+The first two and the fifth are inferred from the behaviour at the ports and
+are not proven.
 
 3 Limits
 ========
@@ -202,4 +272,20 @@ The following are not covered by the bench:
   from the parsed header, and subtracts the queueing of a held-key packet.
   Some queueing of the new packet overlaps key derivation, so the figure can
   read below the derivation time itself.
+- The interface specification makes a core register access fail when it is
+  taken up at the first or second ``pclk`` edge after ``rst_n`` rises. The
+  design completes both normally and fails only accesses taken up while
+  ``rst_n`` is low. Until the two agree, the bench checks the last edge in
+  reset and the third edge after it exactly, and at the first and second
+  edges only that the outcome is consistent (``pslverr`` with zero read data
+  and no write, or a normal completion).
+- The specification gives no edge-exact rule for the end of ``presetn`` as
+  seen by the core, so only an access in the first cycle after it is checked.
+- The timing of egress beats is not checked beyond the handshake rules. A
+  change that only delays ClientHello beats, such as extra output stalls
+  against frame operations, passes the bench.
+- Leaves of packets of different entries in the same cycle (a tag failure
+  on a lane beside a packet end in reassembly) cannot be forced from the
+  ports. The entry sweep of ``test=flowtag`` mixes forged and valid packets
+  of eight connections to make them likely.
 - Scan, ``test_mode`` and the four-state start are left to their own checks.
