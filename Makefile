@@ -75,3 +75,4 @@ clean:
 	rm -rf $(BUILD)/*
 
 include flow/flow.mk
+include checks.mk
