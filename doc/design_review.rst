@@ -136,3 +136,12 @@ be tested and watched.
 - A context that reaches its eighth range, or a pool that runs empty, drops the
   frame, and that ClientHello completes only if the client sends the data
   again.
+- The key-latency figure is measured at the ports as a difference of two
+  delivery latencies, and the held-key latency swings by about 1,000 cycles
+  with queue state, so the figure varies from seed to seed and reads up to
+  1,965 cycles against the limit of 2,000. The derivation itself takes 1,835
+  cycles.
+- A reset while a lane's clock gate is closed is reached only by chance, since
+  the gate can't be seen at the ports.
+- Mutants that survive the bench are listed, with their reasons, in the
+  verification plan.

@@ -97,6 +97,7 @@ module qid_conn
     OP_SWEEP_READ,
     OP_SWEEP_LOAD,
     OP_SWEEP_DIFF,
+    OP_SWEEP_AGE,
     OP_SWEEP_CHECK
   } op_t;
 
@@ -165,6 +166,16 @@ module qid_conn
 
   for (genvar i = 0; i < MAX_CID; i++) begin : g_dcid_mask
     assign dcid_masked[8*i +: 8] = byte_valid[i] ? lookup_dcid[8*i +: 8] : 8'd0;
+  end
+
+  // The masked DCID is registered with the hash, so that the 160-bit compare
+  // starts from a flop and not behind the mask and its buffer tree.
+  logic [159:0] dcid_key;
+
+  always_ff @(posedge clk) begin
+    if (op == OP_LOOKUP_HASH) begin
+      dcid_key <= dcid_masked;
+    end
   end
 
   always_comb begin
@@ -391,9 +402,10 @@ module qid_conn
   logic [WORD_BITS-1:0] new_word;
   logic [15:0]          age;
   logic                 aged_now;
+  logic                 aging_on;
   logic                 dcid_equal;
 
-  assign new_word = {now, 1'b0, 32'd0, lookup_flow_tag, lookup_dcid_length, dcid_masked};
+  assign new_word = {now, 1'b0, 32'd0, lookup_flow_tag, lookup_dcid_length, dcid_key};
 
   always_ff @(posedge clk) begin
     if (read_issued) begin
@@ -411,14 +423,22 @@ module qid_conn
     end
   end
 
-  // Age of the word, compared with the timeout one cycle later
+  // Age of the word, compared with the timeout one cycle later. The compare
+  // is registered as well, because its result fans out to every entry.
   always_ff @(posedge clk) begin
-    age <= now - word[TIME_LSB +: 16];
+    age      <= now - word[TIME_LSB +: 16];
+    aged_now <= aging_on & (age >= age_timeout);
   end
 
-  assign aged_now   = (age_timeout != 16'd0) & (age >= age_timeout);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      aging_on <= 1'b0;
+    end else begin
+      aging_on <= (age_timeout != 16'd0);
+    end
+  end
   assign dcid_equal = (word[LENGTH_LSB +: 5] == lookup_dcid_length) &
-                      (word[159:0] == dcid_masked);
+                      (word[159:0] == dcid_key);
 
   // ===========================================================================
   // Lookup
@@ -452,11 +472,13 @@ module qid_conn
       end
       OP_LOOKUP_COMPARE1: begin
         has_match <= match0 | match1;
-        aged0     <= aged_now;
       end
       OP_LOOKUP_PLAN: begin
-        aged1  <= aged_now;
+        aged0  <= aged_now;
         op_hit <= target_hit;
+      end
+      OP_LOOKUP_FETCH: begin
+        aged1 <= aged_now;
       end
       OP_LOOKUP_CHECK: begin
         flow_match <= (word[TAG_LSB +: 32] == lookup_flow_tag);
@@ -725,7 +747,7 @@ module qid_conn
           op_next = OP_DERIVE_READ;
         end else if (lookup_valid) begin
           op_next = OP_LOOKUP_HASH;
-        end else if (sweep_due & (age_timeout != 16'd0)) begin
+        end else if (sweep_due & aging_on) begin
           op_next = OP_SWEEP_READ;
         end
       end
@@ -754,7 +776,8 @@ module qid_conn
       end
       OP_SWEEP_READ:      op_next = OP_SWEEP_LOAD;
       OP_SWEEP_LOAD:      op_next = OP_SWEEP_DIFF;
-      OP_SWEEP_DIFF:      op_next = OP_SWEEP_CHECK;
+      OP_SWEEP_DIFF:      op_next = OP_SWEEP_AGE;
+      OP_SWEEP_AGE:       op_next = OP_SWEEP_CHECK;
       default:            op_next = OP_IDLE;
     endcase
   end

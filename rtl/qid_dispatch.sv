@@ -353,14 +353,24 @@ module qid_dispatch
     end
   end
 
+  // The offered descriptor leaves from its own register, loaded with the
+  // keys, so that the slot multiplexer stays out of the lanes' job paths.
+  descriptor_t job_offer;
+
+  always_ff @(posedge clk) begin
+    if (job_state == JOB_LOAD) begin
+      job_offer <= job;
+    end
+  end
+
   assign job_slot       = job_slot_select;
-  assign job_entry      = job.entry;
-  assign job_pn_offset  = job.pn_offset;
-  assign job_end        = job.packet_end;
-  assign job_flow_tag   = job.flow_tag;
-  assign job_largest_pn = job.largest_pn;
-  assign job_pn_valid   = job.pn_valid;
-  assign job_fallback   = job.fallback;
+  assign job_entry      = job_offer.entry;
+  assign job_pn_offset  = job_offer.pn_offset;
+  assign job_end        = job_offer.packet_end;
+  assign job_flow_tag   = job_offer.flow_tag;
+  assign job_largest_pn = job_offer.largest_pn;
+  assign job_pn_valid   = job_offer.pn_valid;
+  assign job_fallback   = job_offer.fallback;
 
   // ===========================================================================
   // Buffer read arbitration

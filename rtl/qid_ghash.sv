@@ -34,9 +34,10 @@ module qid_ghash (
   logic         gated_clk;
   logic         pending;
   logic [2:0]   steps;
+  logic         staged;
   logic         enable;
 
-  assign enable = rst | pending | (steps != 3'd0) | block_valid | clear | load_h;
+  assign enable = rst | pending | (steps != 3'd0) | staged | block_valid | clear | load_h;
 
   qid_clock_gate u_clock_gate (
     .clk         (clk),
@@ -44,6 +45,38 @@ module qid_ghash (
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
+
+  // ---------------------------------------------------------------------------
+  // Input register
+  // ---------------------------------------------------------------------------
+
+  // A block waits here for a cycle before the digit step takes it, because
+  // the byte alignment in front of it fills the cycle in which it is offered.
+  // The step needs eight cycles a block, so the wait costs no throughput.
+  logic         engine_ready;
+  logic         block_take;
+  logic [127:0] staged_block;
+
+  assign engine_ready = ~pending & (steps <= 3'd1);
+  assign block_ready  = ~staged | engine_ready;
+  assign block_take   = block_valid & block_ready;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      staged <= 1'b0;
+    end else if (block_take) begin
+      staged <= 1'b1;
+    end else if (engine_ready) begin
+      staged <= 1'b0;
+    end
+  end
+
+  // The data follows the ready alone, to keep the offer off its enable
+  always_ff @(posedge gated_clk) begin
+    if (block_ready) begin
+      staged_block <= block;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Digit step
@@ -95,9 +128,9 @@ module qid_ghash (
       steps   <= 3'd7;
     end else if (steps != 3'd0) begin
       steps   <= steps - 3'd1;
-      pending <= (steps == 3'd1) & block_valid;
+      pending <= (steps == 3'd1) & staged;
     end else begin
-      pending <= block_valid;
+      pending <= staged;
     end
   end
 
@@ -111,8 +144,8 @@ module qid_ghash (
       operand     <= {first_operand[111:0], 16'd0};
     end else if (steps != 3'd0) begin
       accumulator <= accumulator_next;
-      if ((steps == 3'd1) & block_valid) begin
-        operand <= reflect(block);
+      if ((steps == 3'd1) & staged) begin
+        operand <= reflect(staged_block);
       end else begin
         operand <= {operand[111:0], 16'd0};
       end
@@ -120,14 +153,13 @@ module qid_ghash (
       if (clear) begin
         accumulator <= 128'd0;
       end
-      if (block_valid) begin
-        operand <= reflect(block);
+      if (staged) begin
+        operand <= reflect(staged_block);
       end
     end
   end
 
-  assign block_ready = ~pending & (steps <= 3'd1);
-  assign idle        = ~pending & (steps == 3'd0);
+  assign idle = ~pending & (steps == 3'd0) & ~staged;
   assign hash        = reflect(accumulator);
 
 endmodule

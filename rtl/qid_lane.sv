@@ -854,11 +854,29 @@ module qid_lane (
   // ---------------------------------------------------------------------------
 
   logic         staging_write;
+  logic [7:0]   staging_write_address;
+  logic [127:0] staging_write_data;
   logic         staging_read;
   logic         staging_read_pending;
   logic [127:0] staging_macro_data;
 
-  assign staging_write      = take_cipher;
+  // Plaintext is written a cycle after it is taken. The write register cuts
+  // the byte alignment off the macro inputs, and the read handshake with the
+  // frame parser then depends on a flop alone.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      staging_write <= 1'b0;
+    end else begin
+      staging_write <= take_cipher;
+    end
+  end
+
+  // Loaded in every lane cycle, and used only after a take
+  always_ff @(posedge lane_clk) begin
+    staging_write_address <= {staging_slot, cipher_word};
+    staging_write_data    <= masked ^ stream_key;
+  end
+
   assign staging_read_ready = ~rst & ~staging_write;
   assign staging_read       = staging_read_valid & staging_read_ready;
 
@@ -866,8 +884,8 @@ module qid_lane (
     .clk        (clk),
     .ce         (staging_write | staging_read),
     .we         (staging_write),
-    .address    (staging_write ? {staging_slot, cipher_word} : staging_read_address),
-    .write_data (masked ^ stream_key),
+    .address    (staging_write ? staging_write_address : staging_read_address),
+    .write_data (staging_write_data),
     .read_data  (staging_macro_data)
   );
 

@@ -386,10 +386,17 @@ module qid_reasm
   logic        hello_oversize;
   logic        hello_complete;
 
-  assign hello_length   = {read_data[15:8], read_data[23:16], read_data[31:24]};
-  assign hello_bad_type = read_data[7:0] != 8'd1;
-  assign hello_oversize = hello_length > 24'd2044;
-  assign hello_complete = 24'(range_last) >= hello_length + 24'd3;
+  assign hello_length = {read_data[15:8], read_data[23:16], read_data[31:24]};
+
+  // The header checks are registered in the cycle the word arrives and
+  // decided in the next, so that the compares stay off the queue writes.
+  always_ff @(posedge clk) begin
+    if (state == M_CHECK_EVAL) begin
+      hello_bad_type <= read_data[7:0] != 8'd1;
+      hello_oversize <= hello_length > 24'd2044;
+      hello_complete <= 24'(range_last) >= hello_length + 24'd3;
+    end
+  end
 
   // Only a frame that leaves at least four bytes in the first range reads
   // the handshake header
@@ -799,7 +806,7 @@ module qid_reasm
       end
 
       M_CHECK: begin
-        wait_count <= 2'd1;
+        wait_count <= 2'd2;
       end
 
       M_CHECK_EVAL: begin

@@ -73,8 +73,12 @@ module qid_sha256 (
     end
   end
 
-  assign busy = rounds | finish;
-  assign done = finish;
+  // The digest leaves through a register, so done follows finish by a cycle
+  logic digest_load;
+  logic done_late;
+
+  assign busy = rounds | finish | done_late;
+  assign done = done_late;
 
   // State and message window change at the end of stage two only, so they sit
   // behind a gate of their own rather than a hold multiplexer on every flop.
@@ -295,9 +299,25 @@ module qid_sha256 (
     endcase
   end
 
-  assign digest_valid = (rounds & ~phase & (round >= 6'd61)) | finish;
-  assign digest_word  = 2'd0 - round[1:0];
-  assign digest_abcd  = a_next;
-  assign digest_efgh  = e_next;
+  // Digest register: the sums leave the engine from flops, since the key
+  // registers behind them take a multiplexer and a long wire.
+  assign digest_load = (rounds & ~phase & (round >= 6'd61)) | finish;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      digest_valid <= 1'b0;
+      done_late    <= 1'b0;
+    end else begin
+      digest_valid <= digest_load;
+      done_late    <= finish;
+    end
+  end
+
+  // Loaded in every engine cycle, and read only while digest_valid is high
+  always_ff @(posedge clk) begin
+    digest_word <= 2'd0 - round[1:0];
+    digest_abcd <= a_next;
+    digest_efgh <= e_next;
+  end
 
 endmodule

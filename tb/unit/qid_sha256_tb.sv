@@ -144,8 +144,8 @@ module qid_sha256_tb;
                words_seen);
       failures = failures + 1;
     end
-    if (done_cycle - start_cycle != 129) begin
-      $display("FAIL %s: done %0d cycles after start, expected 129", name,
+    if (done_cycle - start_cycle != 130) begin
+      $display("FAIL %s: done %0d cycles after start, expected 130", name,
                done_cycle - start_cycle);
       failures = failures + 1;
     end
@@ -218,7 +218,7 @@ module qid_sha256_tb;
     run(SHA256_IV, ABC_BLOCK, ABC_DIGEST, "abc after reset");
 
     if (failures == 0) begin
-      $display("PASS qid_sha256_tb: %0d compressions, 130 cycles each", checked);
+      $display("PASS qid_sha256_tb: %0d compressions, 131 cycles each", checked);
     end else begin
       $display("FAIL qid_sha256_tb: %0d failures", failures);
     end
