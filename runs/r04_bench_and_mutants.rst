@@ -33,14 +33,31 @@ required share of the draw over all modules and failed the control draw:
    FAIL  mutants      1 of 2 items passed, 524 s
          fail control: 55 % (at least 70), 11 of 20 caught (1 others proved equivalent, 1 set aside)
 
-The survivors sit in per-entry logic of the connection table (each mutant
-touches one of 64 entries, and the bench reaches few of them with the failing
+The survivors sat in per-entry logic of the connection table (each mutant
+touches one of 64 entries, and the bench reached few of them with the failing
 case), in reassembly (a frame write and an output read on one macro, freed
 range words, the end of a multi-beat frame), in the frame parser (a frame
 ending exactly at byte 2,048) and in the reset synchronizer that carries the
-core reset to ``pclk``. Each gets a better test. The interface document now
-states the exact ``pclk`` edge after which a core register answers, so that
-the bench can test it.
+core reset to ``pclk``. Each got a better test: forged packets on every one of
+the 64 entries, every run ending with all entries aged to zero, a frame ending
+at byte 2,048, more than 64 range words through the pool, a ClientHello
+streamed out while the other context of its macro is written, and APB
+accesses at the last ``pclk`` edge of a core reset.
+
+On commit ``538b601`` the check passes (``make mutants``, 10 cores, 7 min 47 s):
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 180 s
+   PASS  mutants      2 of 2 items passed, 467 s
+   figures: bench_payload_cycles_per_32_bytes=11.49 bench_key_latency_cycles=1965
+
+Over all modules 27 of 30 were caught, and 17 of 20 in control logic. The six
+survivors and the reasons for each are listed in the verification plan. The
+key-latency figure rose from 1,406 to 1,965 although the derivation grew by 14
+cycles only: the figure is a difference of two delivery latencies, and the
+held-key latency swings by about 1,000 cycles with queue state. It is listed as
+a weakness of the bench.
 
 Models
 ======

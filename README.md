@@ -15,33 +15,37 @@ clock of 1.0625 GHz, with 18 SRAM macros, as one flat level.
 
 The design is **not signed off**. The RTL, the testbench, the models and the
 flow through detailed placement are in place. Clock tree, routing, GDS, the
-whole sign-off run and the late kit update are still open. The figures below
-come from commit `a18d23d` (RTL) and the runs named beside them.
+whole sign-off run, the hand-off views and the late kit update are still open.
+Bench and mutant figures come from commit `538b601`; synthesis and placement
+figures from the RTL of commit `a18d23d`, before the last register changes,
+in the runs named beside them.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput with keys held | 12 cycles per 32 payload bytes at most | 11.54 | bench `workload`, seed 1 |
-| Key latency of a new connection | 2,000 cycles at most | 1,406 (seed 1), 1,888 worst seen (seed 7) | bench `key_latency` |
+| Throughput with keys held | 12 cycles per 32 payload bytes at most | 11.49 | bench `workload`, [R04](runs/r04_bench_and_mutants.rst) |
+| Key latency of a new connection | 2,000 cycles at most | 1,965 at the ports (derivation alone 1,835) | bench `key_latency`, [R04](runs/r04_bench_and_mutants.rst) |
 | Standard cells | about 52,000 | 109,353 synthesized, 123,418 placed | [R01](runs/r01_synthesis.rst), [R03](runs/r03_detailed_placement.rst) |
-| Setup at SS, 0.941 ns, 5% OCV, 28 ps uncertainty | WNS 0 | -31.0 ps after detailed placement, ideal clocks | [R03](runs/r03_detailed_placement.rst) |
+| Setup at SS, 0.941 ns, 5% OCV, 28 ps uncertainty | WNS 0 | -31.0 ps after detailed placement, ideal clocks (estimate) | [R03](runs/r03_detailed_placement.rst) |
 | Utilization at the floorplan | 50% | 49.3% (cells and macros over the core) | [R03](runs/r03_detailed_placement.rst) |
 | Aspect ratio | 1.6 : 1 | 1.600 (core 347.4 x 217.1 um) | [R03](runs/r03_detailed_placement.rst) |
 | SLVT share | 28% of cells at most | 0.5% after detailed placement | [R03](runs/r03_detailed_placement.rst) |
 | Hold at FF, 8 ps uncertainty | WNS 0 | not measured (no clock tree yet) | |
 | Static IR drop | 2.5% per rail | not measured | |
-| Scan | 16 chains, shift at 100 MHz | 16 chains stitched at placement, 15,053 flops | [R03](runs/r03_detailed_placement.rst) |
+| Scan | 16 chains, shift at 100 MHz | 16 chains stitched, all shift in simulation | [R04](runs/r04_bench_and_mutants.rst) |
 | Late kit update by ECO | no banned cell, at most 5% changed | not started | |
 
 Closed: every unit of the plan in RTL at full size with all 18 macros, the
-self-checking testbench (11 runs, both locked figures met), the protocol
-models, the reference model, the four-state reset check, constraints for
-`func` and `shift`, and the flow through legal detailed placement.
+self-checking testbench (11 runs, both locked figures met), the mutant check
+(27 of 30 and 17 of 20 caught), RTL coverage (98.9% of lines, 97.7% of
+branches, measured but not yet in CI), the protocol models, the reference
+model, the four-state reset check, constraints for `func` and `shift`, and the
+flow through legal detailed placement.
 
-Open, with the reason in `signoff/pending` where sign-off judges it:
-the control draw of the mutant check; clock tree, routing, fill and GDS; the
-whole `signoff run` in both modes; hand-off views; coverage (from RTL freeze);
-the late kit update. The cell count is twice the planned figure
-([R01](runs/r01_synthesis.rst)).
+Open: clock tree, routing, fill and GDS; the whole `signoff run` in both
+modes; hand-off views; the late kit update; the project's own checks that need
+a routed database or a clean scan netlist (`signoff/pending`). The cell count
+is twice the planned figure ([R01](runs/r01_synthesis.rst)). The key latency
+leaves 35 cycles of margin at the ports.
 
 ## Tools
 
@@ -64,7 +68,9 @@ the design through global placement with the floorplan check, and runs the
 early sign-off on the placed database.
 
 Other targets: `make unit` (unit benches, about 30 minutes), `make model`
-(Murphi models, outside CI), `make flow-place-detail`, `make flow-image`.
+(Murphi models, outside CI), `make flow-place-detail`, `make flow-image`,
+`make check-targets` and `make check-scan` (own checks of the layout targets
+and the scan chains).
 The build folder is `build/`.
 
 ## Documents
