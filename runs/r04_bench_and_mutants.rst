@@ -87,3 +87,27 @@ unknown state. No control output is unknown after reset:
 With the reset of the ``pready`` flop removed in a scratch copy, the same run
 printed ``XCHECK FAIL 224 cycles with unknown control outputs`` and the make
 target failed.
+
+Scan shift and layout targets
+=============================
+
+``make check-scan`` wrote the netlist of the detailed-placement and clock-tree
+databases and shifted alternating bits and a walking one through all 16 chains
+in Verilator with cells from the kit's Liberty. Every chain shifted correctly
+(lengths 1,012 and 1,013 on ``clk``, 99 on ``pclk``), but the check fails:
+
+.. code-block:: text
+
+   %Warning-MULTIDRIVEN: .../qid_scan.v:56:16: Bit [0] of signal 'scan_out' have multiple combinational drivers.
+   scan_shift: FAIL netlist nets with more than one driver
+
+The stitch takes ``scan_out[0]`` off the shared tie-low net, which keeps the
+port's name and is then written as the port bit. The fix (renaming that net in
+``flow/scan_stitch.py``) is open. With one link of chain 7 tied low in a copy
+of the netlist, the run reported 1,677 mismatches on that chain and failed.
+
+``make check-targets`` on the clock-tree database read a utilization of 49.5%
+at the floorplan (cells and macros over the core), 0.8% SLVT cells and pins on
+their planned edges (179 west, 179 east, 119 south, none north). The M7
+reservation needs a routed database and fails until one exists. Each part was
+seen to fail on a bad copy of the database.
