@@ -80,9 +80,12 @@ set_output_delay {*}$apb_clock -min 0    $apb_out
 # Resets
 # -----------------------------------------------------------------------------
 
-# Both resets are timed from their own clock, and then bounded below
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_input_delay {*}$apb_clock  0 [get_ports presetn]
+# Both resets are timed from the source of their own clock, and then bounded
+# below. set_max_delay -ignore_clock_latency drops the latency of the
+# capturing clock but not that of a reference pin, which would charge the
+# whole insertion delay to the combinational reset paths to the outputs.
+set_input_delay -clock clk  0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 
 # rst_n asserts asynchronously, is released through synchronizers in both
 # domains and cuts the stream handshakes at once. Each path is bounded by the

@@ -3,7 +3,7 @@
 # =============================================================================
 
 FLOW_OUT     ?= build/flow
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 QID_RTL      ?= rtl/qid_pkg.sv $(filter-out rtl/qid_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 OPENROAD      = openroad -exit -no_init -threads $(FLOW_THREADS)
@@ -11,15 +11,22 @@ OPENROAD_PY   = openroad -python -exit
 FLOW_ENV      = FLOW_OUT=$(FLOW_OUT) FLOW_THREADS=$(FLOW_THREADS)
 FLOW_SCRIPTS  = flow/settings.tcl flow/read_design.tcl flow/checks.tcl
 FLOW_STAMPS   = $(FLOW_OUT)/stamps
+CORNER_SCRIPTS = flow/settings.tcl flow/read_corners.tcl flow/checks.tcl flow/corner_reports.tcl
 
 export QID_RTL
 
-.PHONY: flow-synth flow-floorplan flow-place-global flow-place-detail flow-check flow-image flow-clean flow-force
+.PHONY: flow-synth flow-floorplan flow-place-global flow-place-detail flow-cts flow-global-route flow-route flow-final flow-gds
+.PHONY: flow-check flow-image flow-route-image flow-clean flow-force
 
 flow-synth:        $(FLOW_OUT)/1_synth.v
 flow-floorplan:    $(FLOW_OUT)/2_floorplan.odb
 flow-place-global: $(FLOW_OUT)/3_place_global.odb $(FLOW_OUT)/reports/place_global_timing.txt
 flow-place-detail: $(FLOW_OUT)/3_place_detail.odb $(FLOW_OUT)/reports/place_detail_timing.txt
+flow-cts:          $(FLOW_OUT)/4_cts.odb $(FLOW_OUT)/reports/cts_timing.txt $(FLOW_OUT)/reports/clock_report.txt
+flow-global-route: $(FLOW_OUT)/5_1_grt.odb $(FLOW_OUT)/reports/grt_timing.txt
+flow-route:        $(FLOW_OUT)/5_route.odb
+flow-final:        $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/reports/final_timing.txt $(FLOW_OUT)/reports/clock_report_final.txt
+flow-gds:          $(FLOW_OUT)/6_final.gds
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -59,6 +66,24 @@ $(FLOW_STAMPS)/place_detail: $(FLOW_STAMPS)/place_global flow/place_detail.tcl c
 	$(flow_stamp)
 $(FLOW_STAMPS)/report_%:     $(FLOW_STAMPS)/% flow/place_report.tcl constraints/qid_func.sdc constraints/qid_shift.sdc $(FLOW_SCRIPTS) flow-force
 	$(flow_stamp)
+$(FLOW_STAMPS)/cts_tree:     $(FLOW_STAMPS)/place_detail flow/cts.tcl constraints/qid_func.sdc $(CORNER_SCRIPTS) flow-force
+	$(flow_stamp)
+$(FLOW_STAMPS)/cts_taps:     $(FLOW_STAMPS)/cts_tree flow/cts_taps.tcl constraints/qid_func.sdc $(CORNER_SCRIPTS) flow-force
+	$(flow_stamp)
+$(FLOW_STAMPS)/cts:          $(FLOW_STAMPS)/cts_taps flow/cts_shift.tcl constraints/qid_shift.sdc $(CORNER_SCRIPTS) flow-force
+	$(flow_stamp)
+$(FLOW_STAMPS)/grt:          $(FLOW_STAMPS)/cts flow/global_route.tcl constraints/qid_func.sdc $(CORNER_SCRIPTS) flow-force
+	$(flow_stamp)
+$(FLOW_STAMPS)/route:        $(FLOW_STAMPS)/grt flow/route.tcl $(CORNER_SCRIPTS) flow-force
+	$(flow_stamp)
+$(FLOW_STAMPS)/final:        $(FLOW_STAMPS)/route flow/final.tcl constraints/qid_func.sdc $(CORNER_SCRIPTS) flow-force
+	$(flow_stamp)
+$(FLOW_STAMPS)/gds:          $(FLOW_STAMPS)/final flow-force
+	$(flow_stamp)
+$(FLOW_STAMPS)/route_image:  $(FLOW_STAMPS)/final flow/route_image.tcl flow-force
+	$(flow_stamp)
+$(FLOW_STAMPS)/stage_%:      $(FLOW_STAMPS)/% flow/stage_report.tcl flow/clock_report.tcl constraints/qid_func.sdc $(CORNER_SCRIPTS) flow-force
+	$(flow_stamp)
 $(FLOW_STAMPS)/image:        $(FLOW_STAMPS)/place_detail flow/save_image.tcl flow-force
 	$(flow_stamp)
 
@@ -66,6 +91,7 @@ flow-force:
 
 # The report stamps come from a pattern rule and must outlive the run
 .SECONDARY: $(FLOW_STAMPS)/report_place_global $(FLOW_STAMPS)/report_place_detail
+.SECONDARY: $(FLOW_STAMPS)/stage_cts $(FLOW_STAMPS)/stage_grt $(FLOW_STAMPS)/stage_final
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -113,6 +139,71 @@ $(FLOW_OUT)/reports/place_%_timing.txt: $(FLOW_STAMPS)/report_place_% | $(FLOW_O
 	$(FLOW_ENV) STAGE_INPUT=$(FLOW_OUT)/3_place_$*.odb STAGE=place_$* MODE=func $(OPENROAD) -log $(FLOW_OUT)/3_place_$*_func.log flow/place_report.tcl
 
 # -----------------------------------------------------------------------------
+# Clock trees
+# -----------------------------------------------------------------------------
+
+$(FLOW_OUT)/4_1_cts.odb: $(FLOW_STAMPS)/cts_tree | $(FLOW_OUT)/3_place_detail.odb
+	$(FLOW_ENV) STAGE_INPUT=$(FLOW_OUT)/3_place_detail.odb STAGE_OUTPUT=$@ $(OPENROAD) -log $(FLOW_OUT)/4_1_cts.log flow/cts.tcl
+
+$(FLOW_OUT)/4_2_cts_taps.odb: $(FLOW_STAMPS)/cts_taps | $(FLOW_OUT)/4_1_cts.odb
+	$(FLOW_ENV) STAGE_INPUT=$(FLOW_OUT)/4_1_cts.odb STAGE_OUTPUT=$@ $(OPENROAD) -log $(FLOW_OUT)/4_2_cts_taps.log flow/cts_taps.tcl
+
+$(FLOW_OUT)/4_cts.odb: $(FLOW_STAMPS)/cts | $(FLOW_OUT)/4_2_cts_taps.odb
+	$(FLOW_ENV) STAGE_INPUT=$(FLOW_OUT)/4_2_cts_taps.odb STAGE_OUTPUT=$@ $(OPENROAD) -log $(FLOW_OUT)/4_3_cts_shift.log flow/cts_shift.tcl
+
+# Timing at both corners with wire estimates from placement
+$(FLOW_OUT)/reports/cts_timing.txt: $(FLOW_STAMPS)/stage_cts | $(FLOW_OUT)/4_cts.odb
+	$(FLOW_ENV) STAGE_INPUT=$(FLOW_OUT)/4_cts.odb STAGE=cts PARASITICS=placement $(OPENROAD) -log $(FLOW_OUT)/4_cts_report.log flow/stage_report.tcl
+
+$(FLOW_OUT)/reports/clock_report.txt: $(FLOW_STAMPS)/stage_cts | $(FLOW_OUT)/4_cts.odb
+	$(FLOW_ENV) STAGE_INPUT=$(FLOW_OUT)/4_cts.odb $(OPENROAD) -log $(FLOW_OUT)/4_clock_report.log flow/clock_report.tcl
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+$(FLOW_OUT)/5_1_grt.odb: $(FLOW_STAMPS)/grt | $(FLOW_OUT)/4_cts.odb
+	$(FLOW_ENV) STAGE_INPUT=$(FLOW_OUT)/4_cts.odb STAGE_OUTPUT=$@ $(OPENROAD) -log $(FLOW_OUT)/5_1_grt.log flow/global_route.tcl
+
+$(FLOW_OUT)/reports/grt_timing.txt: $(FLOW_STAMPS)/stage_grt | $(FLOW_OUT)/5_1_grt.odb
+	$(FLOW_ENV) STAGE_INPUT=$(FLOW_OUT)/5_1_grt.odb STAGE=grt PARASITICS=global_routing $(OPENROAD) -log $(FLOW_OUT)/5_1_grt_report.log flow/stage_report.tcl
+
+$(FLOW_OUT)/5_route.odb: $(FLOW_STAMPS)/route | $(FLOW_OUT)/5_1_grt.odb
+	$(FLOW_ENV) STAGE_INPUT=$(FLOW_OUT)/5_1_grt.odb STAGE_OUTPUT=$@ $(OPENROAD) -log $(FLOW_OUT)/5_2_route.log flow/route.tcl
+
+# -----------------------------------------------------------------------------
+# Final database, netlist, DEF, SDC and GDS
+# -----------------------------------------------------------------------------
+
+$(FLOW_OUT)/6_final.odb: $(FLOW_STAMPS)/final | $(FLOW_OUT)/5_route.odb
+	$(FLOW_ENV) STAGE_INPUT=$(FLOW_OUT)/5_route.odb STAGE_OUTPUT=$@ $(OPENROAD) -log $(FLOW_OUT)/6_final.log flow/final.tcl
+
+$(FLOW_OUT)/reports/final_timing.txt: $(FLOW_STAMPS)/stage_final | $(FLOW_OUT)/6_final.odb
+	$(FLOW_ENV) STAGE_INPUT=$(FLOW_OUT)/6_final.odb STAGE=final PARASITICS=extraction $(OPENROAD) -log $(FLOW_OUT)/6_final_report.log flow/stage_report.tcl
+
+# Clocks on the extracted wiring that the timing report wrote
+$(FLOW_OUT)/reports/clock_report_final.txt: $(FLOW_OUT)/reports/final_timing.txt
+	$(FLOW_ENV) STAGE_INPUT=$(FLOW_OUT)/6_final.odb STAGE=final PARASITICS=extraction $(OPENROAD) -log $(FLOW_OUT)/6_clock_report.log flow/clock_report.tcl
+
+# The .lyt names its LEFs relative to the DEF's folder. From anywhere else the
+# stream loses its vias with only a warning. The SRAMs have no layout and stay
+# empty abstracts.
+KLAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeram7_64x28,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+KLAYOUT_GDS  = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_OUT)/6_final.gds: $(FLOW_STAMPS)/gds | $(FLOW_OUT)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(FLOW_OUT)/qid.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(FLOW_OUT)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=qid -rd in_def=$(FLOW_OUT)/6_final.def \
+	  -rd in_files="$(KLAYOUT_GDS)" -rd seal_file="" -rd out_file=$@.new \
+	  -rd tech_file=$(FLOW_OUT)/qid.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_OUT)/6_gds.log 2>&1
+	mv $@.new $@
+
+# -----------------------------------------------------------------------------
 # Checks and pictures
 # -----------------------------------------------------------------------------
 
@@ -124,6 +215,11 @@ flow-image: $(FLOW_OUT)/reports/placed_layout.png
 
 $(FLOW_OUT)/reports/placed_layout.png: $(FLOW_STAMPS)/image | $(FLOW_OUT)/3_place_detail.odb
 	$(FLOW_ENV) STAGE_INPUT=$(FLOW_OUT)/3_place_detail.odb xvfb-run -a $(OPENROAD) -gui -log $(FLOW_OUT)/image.log flow/save_image.tcl
+
+flow-route-image: $(FLOW_OUT)/reports/routed_layout.png
+
+$(FLOW_OUT)/reports/routed_layout.png: $(FLOW_STAMPS)/route_image | $(FLOW_OUT)/6_final.odb
+	$(FLOW_ENV) STAGE_INPUT=$(FLOW_OUT)/6_final.odb IMAGE=$@ xvfb-run -a $(OPENROAD) -gui -log $(FLOW_OUT)/route_image.log flow/route_image.tcl
 
 flow-clean:
 	rm -rf $(FLOW_OUT)/*.odb $(FLOW_OUT)/*.log $(FLOW_OUT)/1_synth.v $(FLOW_OUT)/reports $(FLOW_STAMPS)

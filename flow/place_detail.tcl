@@ -17,9 +17,14 @@ estimate_parasitics -placement
 # -----------------------------------------------------------------------------
 
 # Port buffers, then slew, capacitance and fanout on the high-fanout nets
-# (reset, scan enable, clock-gate enables)
+# (reset, scan enable, clock-gate enables). scan_en and test_mode are held by
+# case analysis in every mode, and both commands pass over constant nets, so
+# the scan enable reached its 15,000 pins unbuffered (170 ns of slew). The
+# analysis is lifted while they are buffered.
+unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design -max_wire_length 200
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # -----------------------------------------------------------------------------
 # Legal rows, setup repair on the legal placement, legal rows again

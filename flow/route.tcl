@@ -1,0 +1,22 @@
+# =============================================================================
+# route.tcl : filler cells and detailed routing
+# =============================================================================
+
+source flow/read_corners.tcl
+
+# Every row is filled before routing, so the router sees the final cells.
+# The one-site filler closes any gap.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+
+# ASAP7's technology LEF defines no antenna rules, so there is no antenna
+# repair. Via generation stays on, and the router's checker decides.
+detailed_route \
+  -output_drc           $reports/route_drc.rpt \
+  -drc_report_iter_step 10 \
+  -verbose              1
+
+check_antennas -report_file $reports/route_antennas.txt
+
+write_db $stage_output
