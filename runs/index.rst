@@ -53,5 +53,15 @@ derate, so every figure here is an estimate.
      - 123,418
      - n/a
 
+   * - :doc:`r05_clock_tree_global_route`
+     - global route, repair unfinished
+     - -350.7
+     - -112.3
+     - -17.6 (SS), -46.1 (FF)
+     - 0
+     - not run
+     - 130,294
+     - n/a
+
 The bench, mutant and model runs that decided the RTL are recorded in
 :doc:`r04_bench_and_mutants`.

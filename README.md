@@ -14,8 +14,10 @@ clock of 1.0625 GHz, with 18 SRAM macros, as one flat level.
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the models and the
-flow through detailed placement are in place. Clock tree, routing, GDS, the
-whole sign-off run, the hand-off views and the late kit update are still open.
+flow through clock trees and global routing are in place. Global routing has
+no overflow but misses setup by 350.7 ps before repair, so detailed routing,
+GDS, the whole sign-off run, the hand-off views and the late kit update are
+still open.
 Bench and mutant figures come from commit `538b601`; synthesis and placement
 figures from the RTL of commit `a18d23d`, before the last register changes,
 in the runs named beside them.
@@ -29,7 +31,7 @@ in the runs named beside them.
 | Utilization at the floorplan | 50% | 49.3% (cells and macros over the core) | [R03](runs/r03_detailed_placement.rst) |
 | Aspect ratio | 1.6 : 1 | 1.600 (core 347.4 x 217.1 um) | [R03](runs/r03_detailed_placement.rst) |
 | SLVT share | 28% of cells at most | 0.5% after detailed placement | [R03](runs/r03_detailed_placement.rst) |
-| Hold at FF, 8 ps uncertainty | WNS 0 | not measured (no clock tree yet) | |
+| Hold at FF, 8 ps uncertainty | WNS 0 | +2.4 ps after the clock tree, -46.1 ps at global route before repair (estimates) | [R05](runs/r05_clock_tree_global_route.rst) |
 | Static IR drop | 2.5% per rail | not measured | |
 | Scan | 16 chains, shift at 100 MHz | 16 chains stitched, all shift in simulation | [R04](runs/r04_bench_and_mutants.rst) |
 | Late kit update by ECO | no banned cell, at most 5% changed | not started | |
@@ -39,9 +41,10 @@ self-checking testbench (11 runs, both locked figures met), the mutant check
 (27 of 30 and 17 of 20 caught), RTL coverage (98.9% of lines, 97.7% of
 branches, measured but not yet in CI), the protocol models, the reference
 model, the four-state reset check, constraints for `func` and `shift`, and the
-flow through legal detailed placement.
+flow through legal detailed placement, clock trees and global routing without
+overflow.
 
-Open: clock tree, routing, fill and GDS; the whole `signoff run` in both
+Open: setup at global route, detailed routing, fill and GDS; the whole `signoff run` in both
 modes; hand-off views; the late kit update; the project's own checks that need
 a routed database or a clean scan netlist (`signoff/pending`). The cell count
 is twice the planned figure ([R01](runs/r01_synthesis.rst)). The key latency
