@@ -65,7 +65,8 @@ The test command, which CI runs through `.ci/run`:
 
     make -j3 ci THREADS=8
 
-It lints the RTL, runs the reference model's tests and the four-state check,
+It takes about 22 minutes on this machine's 15 cores (commit `00c2017`). It
+lints the RTL, runs the reference model's tests and the four-state check,
 runs `signoff run signoff/qid.toml --only lock,design,bench,mutants`, builds
 the design through global placement with the floorplan check, and runs the
 early sign-off on the placed database.
