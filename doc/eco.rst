@@ -93,11 +93,13 @@ session and takes these steps:
    other net keeps its extraction. The repair's cells are legalised with
    every other cell locked.
 5. The wires of every net whose pins changed, or one of whose cells is new,
-   resized or moved, are destroyed, and the wires of every other net are
-   copied. Pin access is computed again and the incremental global route
-   wires the touched nets. It drops every wire at its end, so the other nets
-   get their copies back, without guides, and the detailed router routes the
-   touched nets only. ``ECO_ROUTE=no`` leaves out the detailed router.
+   resized or moved, are destroyed. The incremental global route wires those
+   nets and keeps the wires of every other net, and the detailed router then
+   wires the nets that have none. Where the router stops on a pin without an
+   access point (DRT-1231), the net of that pin loses its wires too and the
+   route is run again. The router's own checker then runs over the die, and
+   any net that it flags is wired once more. ``ECO_ROUTE=no`` leaves out the
+   detailed router.
 6. Fillers are inserted, supplies connected, and the outputs written.
 
 The second session, also under the router's lock, reads the ECO database,
@@ -268,6 +270,14 @@ untouched wires put back           iteration and 2.5 million at 50%, 29.8 GB;
 The violations of the last attempt are about as many as the segments of the
 kept wires, and whether they stand in the written database was not seen,
 since no attempt of this form ran to its end.
+
+The cause was found in a scratch session on the same routed database, with
+one in twenty ``INVx1`` cells resized to ``INVx2`` and legalised and the
+wires of their 964 nets destroyed. With ``pin_access`` run before
+``global_route -end_incremental``, the end of the global route left no net
+with wires (0 of 133,438). Without it, the other 132,474 nets kept theirs.
+Step 5 therefore no longer runs ``pin_access`` and no longer copies wires,
+and the stage has not yet been run in that form.
 
 Without detailed routing the ECO took 31 minutes from the closed database to
 the GDS (21 minutes for the first session), with a peak of 9.4 GB.

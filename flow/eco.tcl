@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/corner_reports.tcl
+source flow/route_cleanup.tcl
 set_thread_count $threads
 
 # ECO_STEP=repair takes the closed database to the ECO database, and
@@ -499,58 +500,22 @@ foreach net $touched {
 }
 puts "eco: [llength $touched] nets rewired"
 
-# The end of incremental global routing drops the wires of every net, and
-# the detailed router routes every net that has guides. The wires of the
-# untouched nets are therefore copied ahead and put back without guides
-# after the global route, so that the router routes only the touched nets,
-# around them. A wire that the router drops is put back again.
-set rewired [dict create]
-foreach net $touched {
-  dict set rewired [$net getName] 1
-}
-set kept_wires {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $rewired [$net getName]] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set copy [odb::dbWire_create $block 0]
-  $copy append [$net getWire]
-  lappend kept_wires $net $copy
-}
-
-# The access points of the moved and new cells are found again first. With
-# stale ones the global route misses their pins, and the detailed router
-# stops on open nets (DRT-0206).
-pin_access
+# Incremental global routing keeps the wires of the untouched nets, and the
+# detailed router then wires only the nets without them. Pin access is left
+# to the router, since a pin_access run here made the end of the global
+# route drop the wires of every net.
 global_route -end_incremental -congestion_report_file $eco_reports/eco_congestion.rpt
 
-foreach {net copy} $kept_wires {
-  $net clearGuides
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  [odb::dbWire_create $net] append $copy
-}
-
 # The router's lock is taken by make around this whole session
+set reports $eco_reports
 if {$eco_route eq "yes"} {
-  detailed_route \
-    -output_drc           $eco_reports/eco_drc.rpt \
-    -verbose              1
+  route_changed_nets eco
+  if {[destroy_flagged_wires eco_after] > 0} {
+    route_changed_nets eco_cleanup
+  }
 } else {
   puts "eco: detailed routing skipped (ECO_ROUTE=$eco_route), [llength $touched] nets left unrouted"
 }
-
-set dropped 0
-foreach {net copy} $kept_wires {
-  if {[$net getWire] eq "NULL"} {
-    $copy attach $net
-    incr dropped
-  } else {
-    odb::dbWire_destroy $copy
-  }
-}
-puts "eco: [expr {[llength $kept_wires] / 2}] untouched nets kept their wires, $dropped put back after routing"
 
 set filler_cells {}
 foreach tag $vt_tags {

@@ -75,15 +75,11 @@ puts "route_repair: [dict size $touched] nets rewired"
 destroy_flagged_wires route_repair_before
 global_route -end_incremental
 
-detailed_route \
-  -output_drc           $reports/route_repair_drc.rpt \
-  -verbose              1
+route_changed_nets route_repair
 
 # The router's own patches of this pass, checked once more
 if {[destroy_flagged_wires route_repair_after] > 0} {
-  detailed_route \
-    -output_drc           $reports/route_repair_cleanup_drc.rpt \
-    -verbose              1
+  route_changed_nets route_repair_cleanup
 }
 
 set filler_cells {}
