@@ -86,10 +86,10 @@ SIGNOFF_BUILD = flow-final flow-gds flow-route-image views eco-headroom
 signoff:
 	$(MAKE) $(SIGNOFF_BUILD)
 	status=0; \
-	signoff run signoff/qid.toml -D flow_out=$(FLOW_OUT) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
+	signoff run signoff/qid.toml -D flow_out=$(FLOW_OUT) -j $(THREADS) --record --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) -k checks xcheck || status=1; \
 	$(MAKE) -k eco eco-views eco-check ECO_ROUTE=no || status=1; \
-	signoff run signoff/qid_eco.toml -D flow_out=$(FLOW_OUT) -j $(THREADS) --out $(BUILD)/signoff/eco || status=1; \
+	signoff run signoff/qid_eco.toml -D flow_out=$(FLOW_OUT) -j $(THREADS) --record --out $(BUILD)/signoff/eco || status=1; \
 	exit $$status
 
 clean:

@@ -92,15 +92,14 @@ session and takes these steps:
    is estimated from its placement with the updated wire values, and every
    other net keeps its extraction. The repair's cells are legalised with
    every other cell locked.
-5. The wires of every net whose pins changed, or one of whose cells is new,
-   resized or moved, are destroyed. The incremental global route wires those
-   nets and keeps the wires of every other net, and the detailed router then
-   wires the nets that have none. Where the router stops on a pin without an
-   access point (DRT-1231), the net of that pin loses its wires too and the
-   route is run again. The router's own checker then runs over the die, and
-   any net that it flags is wired once more. ``ECO_ROUTE=no`` leaves out the
-   detailed router.
-6. Fillers are inserted, supplies connected, and the outputs written.
+5. The incremental global route gives new guides to every net whose pins
+   changed, or one of whose cells is new, resized or moved. Fillers are
+   inserted and supplies connected. Every signal wire is then destroyed and
+   the detailed router routes the block again from the guides. Where it stops
+   on a pin without an access point (DRT-1231), the route is run again with
+   that net's wires destroyed too. ``ECO_ROUTE=no`` leaves out the detailed
+   router, and only the touched nets lose their wires.
+6. The outputs are written.
 
 The second session, also under the router's lock, reads the ECO database,
 extracts it with the updated rules into ``7_eco.spef``, times the four scenes
@@ -271,13 +270,19 @@ The violations of the last attempt are about as many as the segments of the
 kept wires, and whether they stand in the written database was not seen,
 since no attempt of this form ran to its end.
 
-The cause was found in a scratch session on the same routed database, with
-one in twenty ``INVx1`` cells resized to ``INVx2`` and legalised and the
-wires of their 964 nets destroyed. With ``pin_access`` run before
-``global_route -end_incremental``, the end of the global route left no net
-with wires (0 of 133,438). Without it, the other 132,474 nets kept theirs.
-Step 5 therefore no longer runs ``pin_access`` and no longer copies wires,
-and the stage has not yet been run in that form.
+Two causes were found. In a scratch session on the same routed database, with
+one in twenty ``INVx1`` cells resized to ``INVx2`` and legalised and the wires
+of their 964 nets destroyed, a ``pin_access`` run before
+``global_route -end_incremental`` made the end of the global route leave no
+net with wires (0 of 133,438), while without it the other 132,474 nets kept
+theirs. And the detailed router routes every net that has guides, which the
+end of the incremental global route leaves on every net: the repair stage
+of the closure flow, run on the rebuild's routed database with the
+untouched wires kept, went through track
+assignment for the whole block and counted two million violations in the
+first pass before it crashed. Step 5 therefore runs no ``pin_access``, keeps
+no wire and routes the whole block from the guides. The stage has not yet
+been run in that form.
 
 Without detailed routing the ECO took 31 minutes from the closed database to
 the GDS (21 minutes for the first session), with a peak of 9.4 GB.

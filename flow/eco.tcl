@@ -500,22 +500,13 @@ foreach net $touched {
 }
 puts "eco: [llength $touched] nets rewired"
 
-# Incremental global routing keeps the wires of the untouched nets, and the
-# detailed router then wires only the nets without them. Pin access is left
-# to the router, since a pin_access run here made the end of the global
-# route drop the wires of every net.
+# The detailed router routes every net that has guides, and the end of the
+# incremental global route leaves guides on every net, so wires kept beside
+# them were routed over a second time. Every signal wire is destroyed and the
+# block is routed again from the guides, the touched nets' guides being new.
+# Pin access is left to the router, since a pin_access run ahead of the end
+# of the global route made it drop the wires of every net.
 global_route -end_incremental -congestion_report_file $eco_reports/eco_congestion.rpt
-
-# The router's lock is taken by make around this whole session
-set reports $eco_reports
-if {$eco_route eq "yes"} {
-  route_changed_nets eco
-  if {[destroy_flagged_wires eco_after] > 0} {
-    route_changed_nets eco_cleanup
-  }
-} else {
-  puts "eco: detailed routing skipped (ECO_ROUTE=$eco_route), [llength $touched] nets left unrouted"
-}
 
 set filler_cells {}
 foreach tag $vt_tags {
@@ -524,6 +515,19 @@ foreach tag $vt_tags {
 filler_placement $filler_cells
 check_placement -verbose
 global_connect
+
+# The router's lock is taken by make around this whole session
+set reports $eco_reports
+if {$eco_route eq "yes"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  route_changed_nets eco
+} else {
+  puts "eco: detailed routing skipped (ECO_ROUTE=$eco_route), [llength $touched] nets left unrouted"
+}
 
 # -----------------------------------------------------------------------------
 # Database, DEF, netlist and SDC

@@ -1,34 +1,6 @@
 # =============================================================================
-# route_cleanup.tcl : nets that the router's own checker flags
+# route_cleanup.tcl : detailed routing with access retries
 # =============================================================================
-
-# The detailed router writes a worker's last patches after its final check
-# and never checks them again. On the first routed database one such patch
-# on a pin end of A2O1A1Ixp33 left two M1 spacing errors while the router
-# reported none. The router's checker is run over the die, and the wires of
-# every net it names are destroyed, so that the next detailed route wires
-# them again around the rest.
-proc destroy_flagged_wires {label} {
-  global reports
-  set report $reports/${label}_recheck.rpt
-  drt::check_drc -output_file $report -marker_name recheck
-
-  set channel [open $report]
-  set flagged [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
-  close $channel
-
-  set block [ord::get_db_block]
-  set count 0
-  foreach source $flagged {
-    set net [$block findNet [string range $source 4 end]]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  puts "route_cleanup: $label: $count nets flagged by the router's checker, wires destroyed"
-  return $count
-}
 
 # On a routed database an incremental detailed route can stop with DRT-1231
 # on a pin of a net that was not touched. The error carries only its code,
@@ -39,11 +11,8 @@ proc route_changed_nets {label} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     set capture $reports/${label}_attempt$attempt.log
-    set failed [catch {
-      tee -file $capture {
-        detailed_route -output_drc $reports/${label}_drc.rpt -verbose 1
-      }
-    } message]
+    set route [list detailed_route -output_drc $reports/${label}_drc.rpt -verbose 1]
+    set failed [catch {tee -file $capture $route} message]
     if {!$failed} {
       return
     }

@@ -36,7 +36,7 @@ proc swap_to_slvt {margin share_limit} {
     }
     set changed 0
     foreach path_end $paths {
-      foreach point [get_property [get_property $path_end path] points] {
+      foreach point [get_property $path_end points] {
         set pin  [get_property $point pin]
         set inst [get_cells -of_objects $pin]
         if {$inst eq ""} {
@@ -56,7 +56,7 @@ proc swap_to_slvt {margin share_limit} {
         if {$slvt >= $limit} {
           break
         }
-        replace_cell $inst [get_lib_cells */${stem}SL]
+        replace_cell $inst [lindex [get_lib_cells */${stem}SL] 0]
         incr slvt
         incr swapped
         incr changed
