@@ -79,8 +79,9 @@ ci: lint model-test xcheck mutants flow-place-global flow-check early
 # whole sign-off and the own checks of the closed database, then the late
 # kit update by ECO, its views and checks, and its whole sign-off. Each part
 # runs even when one before it fails, and the target fails if any did. The
-# ECO runs without its detailed routing, which does not yet work
-# (signoff/pending, eco_route), so its sign-off fails on unrouted nets.
+# ECO runs without its detailed routing, which has not yet been run in its
+# present form (signoff/pending, eco_route), so its sign-off fails on
+# unrouted nets.
 SIGNOFF_BUILD = flow-final flow-gds flow-route-image views eco-headroom
 
 signoff:

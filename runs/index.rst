@@ -116,6 +116,15 @@ derate, so every figure here is an estimate.
      - not run
      - 133,166
      - n/a
+   * - :doc:`r12_detailed_route_and_repair`
+     - final database and GDS, sign-off checks run alone
+     - -15.0
+     - -0.05
+     - 5.5 (FF)
+     - 0
+     - 0 (router)
+     - 133,209
+     - n/a
 
 
 The bench, mutant and model runs that decided the RTL are recorded in

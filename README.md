@@ -9,73 +9,71 @@ and streams each connection's complete TLS ClientHello out on a second 128-bit
 AXI4-Stream. Registers sit on APB. The block is built in ASAP7 for a core
 clock of 1.0625 GHz, with 18 SRAM macros, as one flat level.
 
-![Routed layout of qid (R07 database): SRAM macros outlined, cells coloured by unit (ingress blue, key derivation green, lane 0 magenta, lane 1 red, reassembly purple), clock wiring drawn](runs/qid_routed.png)
+![Routed layout of qid (R12 database): SRAM macros outlined, cells coloured by unit (ingress blue, key derivation green, lane 0 magenta, lane 1 red, reassembly purple), clock wiring drawn](runs/qid_routed.png)
 
-The picture shows the routed database of R07, drawn by `flow/route_image.tcl`
-(`make flow-route-image`); the closure rebuild below has not reached routing
-yet.
+The picture shows the final database of R12, drawn by
+`flow/route_image.tcl` (`make flow-route-image`).
 
 ## Status
 
 The design is **not signed off**. The last whole `signoff run
 signoff/qid.toml` (R07, RTL of commit `8cb83e0`, flow scripts of `abb2c6f`)
-gave `SIGNOFF FAIL` with 22 checks passed, 6 with nothing to judge, and rtl,
-routing, ir, slack, clocks and electrical failed
-([R07](runs/r07_route_and_signoff.rst), `runs/signoff.csv`). Each class has
-since been fixed at its cause in the scripts, and a rebuild from synthesis
-with every fix reached global routing without overflow
-([R11](runs/r11_rebuild_global_route.rst), scripts of commit `05d751c`). It
-has not been routed in detail or judged as a whole, so the pending list still
-holds the R07 misses, apart from rtl, which now passes.
+gave `SIGNOFF FAIL` with rtl, routing, ir, slack, clocks and electrical
+failed ([R07](runs/r07_route_and_signoff.rst), `runs/signoff.csv`). Each class
+was then fixed at its cause in the scripts, and the rebuild from synthesis
+with every fix has been routed, repaired on its extracted wiring and written
+to GDS ([R12](runs/r12_detailed_route_and_repair.rst), flow scripts of commit
+`f140eed`). That database has not had a whole sign-off run. Its layout and
+timing classes were run with `--only`, and the results are in the table
+below and in R12.
 
-| Class | R07 miss | Fix in the scripts | Judged on the rebuild so far |
+| Class | R07 miss | Fix in the scripts | On the R12 database |
 |---|---|---|---|
-| rtl | 18 RTL registers without a partner | array mapping per element, registers kept ([R09](runs/r09_register_names.rst)) | `rtl` and `equiv` pass on the placed database |
-| ir | 11.9% VDD, 7.1% VSS | M8 and M9 on a 5.4 um pitch over the M6 straps, M7 doubled, macro grids ([R08](runs/r08_power_grid.rst)) | 1.18% per rail by the flow's analysis, placed database (not yet by the sign-off) |
-| clocks | skew 137 ps, port skew 49.7 ps | gates beside their registers, gated branches matched, SRAM taps on the lead at both corners ([R10](runs/r10_clock_trees.rst)) | skew 68.8 ps at SS, placement estimates (50 ps aimed, not reached) |
-| electrical | 53 slews over 320 ps at SS | slew and capacitance margins at placement, global route and on the routed database | 40 pins over at global route (worst 415.5 ps), left to the routed repair |
-| slack | setup -22.0 ps, hold -17.1 ps | repair on the routed database with SLVT up to a 35 ps margin | setup +0.9 ps, hold +1.6 ps at FF after the trees; setup -50.6 ps (222 endpoints), hold +9.0 ps at FF on global routes |
-| routing | 2 M1 spacing markers | the router's own checker run after the repair's routing, flagged nets wired again | not yet routed |
+| rtl | 18 RTL registers without a partner | array mapping per element, registers kept ([R09](runs/r09_register_names.rst)) | `rtl` and `equiv` passed on the placed database of the same netlist (R09); not run on R12 |
+| ir | 11.9% VDD, 7.1% VSS | M8 and M9 on a 5.4 um pitch over the M6 straps, M7 doubled, macro grids ([R08](runs/r08_power_grid.rst)) | VDD 2.557%, VSS 2.521%, both at the 64x28 macro on the south edge, sign-off ir run alone |
+| clocks | skew 137 ps, port skew 49.7 ps | gates beside their registers, gated branches matched, SRAM taps on the lead at both corners ([R10](runs/r10_clock_trees.rst)) | CLOCKS_RESULT |
+| electrical | 53 slews over 320 ps at SS | slew and capacitance margins at placement, global route and on the routed database | 35 pins over 320 ps at SS (worst 352.9 ps) and at FF (worst 342.4 ps), no capacitance miss, sign-off timing run alone |
+| slack | setup -22.0 ps, hold -17.1 ps | repair on the routed database, SLVT to a 35 ps margin, whole block routed again | setup -15.0 ps on 9 endpoints at SS, hold +5.5 ps at FF, shift met, sign-off timing run alone |
+| routing | 2 M1 spacing markers | fillers placed before every detailed route | ROUTING_RESULT |
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput with keys held | 12 cycles per 32 payload bytes at most | 11.49 | bench `workload` |
 | Key latency of a new connection | 2,000 cycles at most | 1,915 (upper bound, over APB) | bench `key_latency` |
-| Standard cells | about 52,000 | 111,805 synthesized (commit `f87aa4b`), 132,280 routed at R07 | [R01](runs/r01_synthesis.rst), [R07](runs/r07_route_and_signoff.rst) |
-| Setup at SS, 0.941 ns, 5% OCV, 28 ps uncertainty | WNS 0 | -22.0 ps, 64 endpoints (extracted, sign-off, R07) | [R07](runs/r07_route_and_signoff.rst) |
-| Hold at FF, 8 ps uncertainty | WNS 0 | -17.1 ps, 48 scan inputs (sign-off, R07) | [R07](runs/r07_route_and_signoff.rst) |
+| Standard cells | about 52,000 | 111,805 synthesized (commit `f87aa4b`), 133,209 in the R12 final database | [R01](runs/r01_synthesis.rst), [R12](runs/r12_detailed_route_and_repair.rst) |
+| Setup at SS, 0.941 ns, 5% OCV, 28 ps uncertainty | WNS 0 | -15.0 ps, 9 endpoints (sign-off timing run alone, R12) | [R12](runs/r12_detailed_route_and_repair.rst) |
+| Hold at FF, 8 ps uncertainty | WNS 0 | +5.5 ps (sign-off timing run alone, R12) | [R12](runs/r12_detailed_route_and_repair.rst) |
 | Utilization at the floorplan | 50% | 49.9% (cells and macros over the core) | `make check-targets` |
 | Aspect ratio | 1.6 : 1 | 1.600 (core 347.4 x 217.1 um) | sign-off goal `core_aspect` |
-| SLVT share | 28% of cells at most | 1.1% (R07) | `make check-targets` |
-| Signals on M2 to M7, one M7 track in three free | reserved tracks free | 1,832 of 1,832 free (R07) | `make check-targets` |
+| SLVT share | 28% of cells at most | 2.9% (R12) | `make check-targets` |
+| Signals on M2 to M7, one M7 track in three free | reserved tracks free | 1,832 of 1,832 free (R12) | `make check-targets` |
 | Static IR drop | 2.5% per rail | 11.9% VDD, 7.1% VSS (sign-off, R07); 1.18% per rail on the new grid by the flow's own analysis (placed database, commit `e0b7b01`) | sign-off `ir`, `make flow-ir`, [R08](runs/r08_power_grid.rst) |
 | DRC, LVS | clean | DRC and LVS pass (R07) | sign-off `drc`, `lvs` |
-| Scan | 16 chains, shift at 100 MHz | 16 chains shift on the final netlist (R07) | `make check-scan` |
+| Scan | 16 chains, shift at 100 MHz | 16 chains shift on the final netlist (R12) | `make check-scan` |
 | Late kit update | no banned cell, at most 5% changed | on the R07 database: 8,065 banned cells replaced, 0 left, 396 further changes (0.30%), setup -56.8 to -25.4 ps and hold -18.6 to +5.1 ps under the updated capacitance, touched nets not routed in detail | `make eco ECO_ROUTE=no`, `make eco-check`, [doc/eco.rst](doc/eco.rst) |
 
 Closed: the RTL (frozen), the testbench with twelve runs, mutants (27 of 30
 and 19 of 20 caught) and coverage (98.9% of lines, 97.9% of branches) in CI,
 the protocol and reference models, constraints for `func` and `shift`, the
 flow to GDS as the project's own stages, scan (16 chains, shift simulated on
-the final netlist), routing on M2 to M7 with the M7 reservation kept, the
-synthesis that keeps every RTL register, and these sign-off checks at R07:
-lock, design, size, structure, equiv, bench, coverage, mutants, gatesim,
-crossings, placement, macros, grid, power (183.4 mW on the workload window),
-drc, lvs, corners, parasitics, sdc, constrained, exceptions and goals.
+the final netlist of R12), routing on M2 to M7 with the M7 reservation kept,
+and the synthesis that keeps every RTL register. On the R12 database the
+sign-off's placement, macros, grid, lvs and power checks passed when run
+with `--only`, and antenna had nothing to judge.
 
-Open (`signoff/pending`): setup, hold, slews, port-register skew, static
-drop and the two M1 markers, each as judged at R07 and fixed in the scripts
-since, to be judged again on the routed rebuild. The register skew misses
-the 50 ps aim at 68.8 ps ([R10](runs/r10_clock_trees.rst)). The flow's stage
-report gives the first path group's slack, not the worst, when no path fails
-(`flow/corner_reports.tcl`); the clock trees' report read +157.9 ps where the
-worst register path had +0.9 ps. The cell count is twice the planned figure
-([R01](runs/r01_synthesis.rst)). The late kit update by ECO
+Open (`signoff/pending`): setup at SS (-15.0 ps) and 35 slews over the limit
+on the R12 database, both from routing the block again after the repair had
+met them on estimates; OPEN_REST. No whole sign-off run has been made on the
+R12 database, so every class above stays listed until one passes it. The
+register skew misses the 50 ps aim at 64.3 ps on the final database. The
+flow's stage report gives the first path group's slack, not the worst, when
+no path fails (`flow/corner_reports.tcl`). The cell count is twice the
+planned figure ([R01](runs/r01_synthesis.rst)). The late kit update by ECO
 (`make eco`, `signoff/qid_eco.toml`, `make eco-check`) ran on the R07
-database: every banned instance replaced and repaired within 0.30% further
-changes, but the detailed routing of its touched nets does not work yet
-(`eco_route` in `signoff/pending`), so `make signoff` runs it with
-`ECO_ROUTE=no` and its sign-off cannot pass.
+database without detailed routing; the causes of its routing failures were
+found and the stage now routes as the routed repair does, but it has not run
+in that form (`eco_route` in `signoff/pending`), so `make signoff` still runs
+it with `ECO_ROUTE=no` and its sign-off cannot pass.
 
 ## RTL freeze
 
@@ -118,16 +116,17 @@ flow at commit `abb2c6f`.
 `make signoff` builds every stage to GDS (with the repair on the routed
 database), the hand-off views (`make views`), the update's headroom
 (`make eco-headroom`) and the routed picture, then runs the whole
-`signoff run` and the own checks (`make checks xcheck`). It has not yet run
-in one piece. At R07 its parts ran one by one at 8 to 12 threads in about
-five hours: 13 minutes to detailed placement, 54 for the clock trees and
-global routing, 78 for detailed routing, 7 for the final database and GDS,
-and 146 for the sign-off run at eight cores
-([R07](runs/r07_route_and_signoff.rst)). Memory: detailed routing peaks at
-about 24 GB and the repair's routing on the routed database reached 31 GB
-once, so neither runs beside a sign-off run or another router; every other
-stage stays under 8 GB. The routing stages and the ECO take a lock file
-(`build/router.lock`) so that two routers never run at once.
+`signoff run --record` and the own checks (`make checks xcheck`). It has not
+yet run in one piece. At R12 its stages ran one by one at 14 threads: 66
+minutes for detailed routing and 73 for the repair on the routed database,
+which routes the block again, and about 5 for the final database and GDS.
+At R07 the rest took 13 minutes to detailed placement, 54 for the clock
+trees and global routing and 146 for the sign-off run at eight cores
+([R07](runs/r07_route_and_signoff.rst)). Memory: detailed routing peaked at
+26.2 GB and the repair at 31.7 GB (R12), so neither runs beside a sign-off
+run or another router; every other stage stays under 8 GB. The routing
+stages and the ECO take a lock file (`build/router.lock`) so that two
+routers never run at once.
 
 Other targets: `make flow-ir` (the flow's static drop analysis on the placed
 database), `make views` and `make eco-views` (hand-off views of the closed
