@@ -160,9 +160,22 @@ one in the block (a clock buffer at 140.3, 51.0 um, 1.48%):
    PASS  macros       15 of 15 items passed, 1410 s
    N/A   antenna      the kit has no antenna rules
 
-The timing reports of the same run give -15.0 ps of setup at SS in
-``func``, +5.5 ps of hold at FF, shift met, and 35 pins over the slew limit
-at SS (worst 352.9 ps) and at FF (worst 342.4 ps).
+The timing checks, run alone in the same way:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 2350 s
+         fail slew/func/SS: 35 pins over; worst _147441_/A1 0.3529 ns (at most 0.32)
+         fail slew/func/TT: 27 pins over; worst _126199_/B 0.333 ns (at most 0.32)
+         fail slew/func/FF: 35 pins over; worst _126199_/B 0.3424 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed, 2353 s
+   OPEN  slack        44 of 45 items passed, 2357 s
+         fail setup/func/SS: -0.01498 ns (at least 0), g_lane[0].u_lane.position[3]$_DFFE_PP_/QN
+              to g_lane[0].u_lane.u_ghash.staged_block[102]$_DFFE_PP_/D; 9 of 34541 endpoints miss
+   PASS  corners      11 of 11 items passed, 2357 s
+
+The shift mode has the same slews as ``func``. Hold is met at every corner
+in both modes (+5.5 ps at FF in ``func``).
 
 The following table gives the figures of each class before and after.
 
@@ -184,8 +197,13 @@ What failed or was not run
 
 No whole sign-off run was made on this database, since one takes over two
 hours and the session had no room for it after the repair's three failed
-attempts. The sign-off's routing, drc, clocks, electrical and slack verdicts
-are given below where their runs ended in time. The bench, coverage,
+attempts. The sign-off's clocks, routing and drc checks were stopped
+unfinished when the session ended. The first tiles of the routing check
+held markers of the kinds that the router's own checker finds (minimum
+width, end-of-line keep-out, corner spacing). The same checker finds such
+markers on the R07 database too (113 in a 120 um square), where the
+sign-off's routing check gave two, so those tiles do not yet give a
+verdict. The bench, coverage,
 mutants, gatesim, equiv, rtl, structure, crossings and timing-constraint
 checks were not run on this database. The views, the update's headroom and
 the ECO were not run on it either.

@@ -31,10 +31,10 @@ below and in R12.
 |---|---|---|---|
 | rtl | 18 RTL registers without a partner | array mapping per element, registers kept ([R09](runs/r09_register_names.rst)) | `rtl` and `equiv` passed on the placed database of the same netlist (R09); not run on R12 |
 | ir | 11.9% VDD, 7.1% VSS | M8 and M9 on a 5.4 um pitch over the M6 straps, M7 doubled, macro grids ([R08](runs/r08_power_grid.rst)) | VDD 2.557%, VSS 2.521%, both at the 64x28 macro on the south edge, sign-off ir run alone |
-| clocks | skew 137 ps, port skew 49.7 ps | gates beside their registers, gated branches matched, SRAM taps on the lead at both corners ([R10](runs/r10_clock_trees.rst)) | CLOCKS_RESULT |
-| electrical | 53 slews over 320 ps at SS | slew and capacitance margins at placement, global route and on the routed database | 35 pins over 320 ps at SS (worst 352.9 ps) and at FF (worst 342.4 ps), no capacitance miss, sign-off timing run alone |
+| clocks | skew 137 ps, port skew 49.7 ps | gates beside their registers, gated branches matched, SRAM taps on the lead at both corners ([R10](runs/r10_clock_trees.rst)) | register skew 64.3 ps at SS, 46.8 ps at FF, every SRAM pin leading (flow's clock report); the sign-off clocks check was stopped unfinished |
+| electrical | 53 slews over 320 ps at SS | slew and capacitance margins at placement, global route and on the routed database | pins over 320 ps: 35 at SS (worst 352.9 ps), 27 at TT, 35 at FF, no capacitance miss, sign-off timing run alone |
 | slack | setup -22.0 ps, hold -17.1 ps | repair on the routed database, SLVT to a 35 ps margin, whole block routed again | setup -15.0 ps on 9 endpoints at SS, hold +5.5 ps at FF, shift met, sign-off timing run alone |
-| routing | 2 M1 spacing markers | fillers placed before every detailed route | ROUTING_RESULT |
+| routing | 2 M1 spacing markers | none yet at the cause; fillers are placed before every detailed route | the router reports no violation; the sign-off routing and drc checks were stopped unfinished, with the same kinds of marker in their first tiles as the router's own checker finds on the R07 database |
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -63,7 +63,9 @@ with `--only`, and antenna had nothing to judge.
 
 Open (`signoff/pending`): setup at SS (-15.0 ps) and 35 slews over the limit
 on the R12 database, both from routing the block again after the repair had
-met them on estimates; OPEN_REST. No whole sign-off run has been made on the
+met them on estimates; the static drop at the 64x28 macro (2.557% VDD, 2.521%
+VSS); the port-register skew and the routing and DRC checks, whose runs were
+stopped unfinished. No whole sign-off run has been made on the
 R12 database, so every class above stays listed until one passes it. The
 register skew misses the 50 ps aim at 64.3 ps on the final database. The
 flow's stage report gives the first path group's slack, not the worst, when
