@@ -122,7 +122,7 @@ if mode == "crowd":
 odb.write_db(db, target)
 endef
 
-checks-selftest: check-targets-selftest check-floorplan-selftest xcheck-selftest
+checks-selftest: check-targets-selftest check-floorplan-selftest xcheck-selftest grid-fill-selftest
 
 $(SELFTEST_OUT)/break_layout.py: export BREAK_LAYOUT = $(break_layout)
 $(SELFTEST_OUT)/break_layout.py: checks.mk
@@ -158,6 +158,20 @@ check-floorplan-selftest: $(SELFTEST_OUT)/faults.odb
 	grep -q "FAIL pin s_axis_tvalid: on the north edge" $(SELFTEST_OUT)/floorplan_faults.txt
 	grep -q "FAIL reserved M7 tracks: 1 of .* without a blockage" $(SELFTEST_OUT)/floorplan_faults.txt
 	grep -q "FAIL VDD: 1 M7 shapes on reserved tracks" $(SELFTEST_OUT)/floorplan_faults.txt
+
+# The M7 fill over the macros, run on the database before it with one bad
+# strap planted each time: the stage must fail on each
+grid-fill-selftest: | $(FLOW_OUT)/5_4_route_eco.odb
+	mkdir -p $(SELFTEST_OUT)/grid_fill
+	for plant in reserved signal; do \
+	  ! FLOW_OUT=$(SELFTEST_OUT)/grid_fill STAGE_INPUT=$(FLOW_OUT)/5_4_route_eco.odb \
+	    STAGE_OUTPUT=$(SELFTEST_OUT)/grid_fill/$$plant.odb GRID_FILL_PLANT=$$plant \
+	    $(OPENROAD_PY) flow/grid_fill.py > $(SELFTEST_OUT)/grid_fill/$$plant.log 2>&1; \
+	  grep "grid_fill: VDD strap" $(SELFTEST_OUT)/grid_fill/$$plant.log; \
+	  ! test -e $(SELFTEST_OUT)/grid_fill/$$plant.odb; \
+	done
+	grep -q "on a reserved track" $(SELFTEST_OUT)/grid_fill/reserved.log
+	grep -q "over a signal shape" $(SELFTEST_OUT)/grid_fill/signal.log
 
 # The response flop of the register file loses its reset and holds X
 xcheck-selftest:

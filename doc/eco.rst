@@ -78,9 +78,12 @@ resize any replacement cell.
 DEF, netlist and functional SDC. It holds the router's lock for the whole
 session and takes these steps:
 
-1. The closed database is extracted with the updated rules, and both modes
-   (``constraints/qid_func.sdc``, ``constraints/qid_shift.sdc``) are timed at
-   the slow and the fast corner, four scenes in one session.
+1. The closed database's extraction with the updated rules is read; it is
+   made by ``flow/extract.tcl`` in a session of its own, since extraction
+   drops the router's patches from the wires it reads, and this step keeps
+   wires. Both modes (``constraints/qid_func.sdc``,
+   ``constraints/qid_shift.sdc``) are timed at the slow and the fast
+   corner, four scenes in one session.
 2. Fillers are removed and incremental global routing starts from the closed
    database's guides.
 3. Every banned instance is replaced as section 2 gives, and no banned
@@ -281,8 +284,15 @@ of the closure flow, run on the rebuild's routed database with the
 untouched wires kept, went through track
 assignment for the whole block and counted two million violations in the
 first pass before it crashed. Step 5 therefore runs no ``pin_access``, keeps
-no wire and routes the whole block from the guides. The stage has not yet
-been run in that form.
+no wire and routes the whole block from the guides, as the closure flow's
+repair stage did at R12 in 73 minutes. At R13 a third cause was found: the
+sessions that kept wires had extracted the database first, and extraction
+drops the router's patches from the wires it reads, so step 1 now reads an
+extraction made in a session of its own. Routing only the touched nets and
+the nets around them, with the other nets' guides cleared, was then tried
+in the closure flow (R13) and stopped three times on the same pin without
+access, so step 5 keeps the whole-block route. The stage has not yet been
+run in this form.
 
 Without detailed routing the ECO took 31 minutes from the closed database to
 the GDS (21 minutes for the first session), with a peak of 9.4 GB.

@@ -219,6 +219,9 @@ M8           horizontal  1.6         5.4         power pins, each over an M6 str
 M9           vertical    1.6         5.4         power pins, fed by the bumps
 M5 (SRAM)    vertical    0.120       2.688       over each macro, from its M4 power pins
 M6 (SRAM)    horizontal  0.288       2.688       over each macro, up to the M7 straps
+M7 (fill)    vertical    0.032       0.768       over each macro after routing, on free tracks
+                                                 that no signal uses, from its M6 straps to the
+                                                 M8 straps of their rail
 ===========  ==========  ==========  ==========  ==============================================
 
 On M6, M8 and M9 the ``VDD`` straps lie half a pitch (2.7 um) from the
@@ -228,6 +231,17 @@ centred 1.206 um above the core's south edge (y = 3.366 um) and the first M9
 ``VSS`` strap 0.5 um east of the core's west edge (x = 2.660 um). M8 straps
 run the core width and M9 straps the core height. The grid's design is given
 in the specification, section 7.1.
+
+Over each macro the current of its M4 pins climbs to M8 through the M7
+straps, and the core's M7 straps, one track wide and 5.376 um apart per
+rail, gave the 64x28 macro only two of each. After detailed routing,
+``flow/grid_fill.py`` adds M7 straps of one track over every macro, one rail
+on the first track of every fourth free pair and the other rail two pairs
+on, on tracks where no signal wire or via lies within one track and 0.3 um
+of the strap, with the grid's own via arrays at every crossing with the
+macro grid's M6 straps and the core's M8 straps of the rail. The reserved
+tracks stay free. The stage lists the straps added over each macro in
+``reports/grid_fill.txt``.
 
 8 Bump model and static drop
 ============================

@@ -531,7 +531,12 @@ strap can't be wider than one track without covering a reserved track, so the
 M7 straps are many and narrow, and every M8 strap lies over an M6 strap of its
 rail so that the vias from M6 to M8 stack at each M7 crossing. Over every macro
 a grid of M5 and M6 straps at a 2.688 um pitch joins the macro's M4 power pins
-to the M7 straps.
+to the M7 straps. Those M7 straps, 5.376 um apart per rail, gave the 64x28
+macro two of each, and the flow's drop analysis with M7 taken as ideal put 11
+of its 17 mV on that climb. So after detailed routing every macro takes
+further one-track M7 straps on the free tracks that no signal uses, one per
+rail every 0.768 um, from the macro grid's M6 straps to the M8 straps of
+their rail (``flow/grid_fill.py``).
 
 The static drop is computed with the chip's supply bumps as ideal sources.
 The bump array is not part of this specification, so the block assumes a
@@ -546,12 +551,15 @@ points for the sign-off configuration and for the flow's own analysis
 ================
 
 The block is implemented flat by the project's own OpenROAD stages under make
-(``flow/flow.mk``), at eight threads, each stage saving its database. A stage
+(``flow/flow.mk``), at fourteen threads, each stage saving its database. A stage
 is rebuilt when the content of its scripts or inputs changes. The stages are
 synthesis, floorplan, macro and pin placement, scan flop swap, power grid,
 global placement, scan stitching, detailed placement, clock trees, SRAM clock
 taps, shift-mode hold repair, global routing with repair, filler cells and
-detailed routing, and the final database with its netlist, DEF, SDC and GDS.
+detailed routing, repair on the routed database's extraction with the block
+routed again, an ECO on the new extraction that routes again only the nets
+it touches and their neighbours, the M7 straps over the macros, and the
+final database with its netlist, DEF, SDC and GDS.
 ``make views`` writes the hand-off views and ``make eco-headroom`` times the
 final database under the late kit update.
 

@@ -10,7 +10,7 @@ ECO_INPUT    = $(FLOW_OUT)/6_final.odb
 ECO_DB       = $(ECO_OUT)/7_eco.odb
 ECO_ROUTE   ?= yes
 ECO_ENV      = $(FLOW_ENV) ECO_DATABASE=$(ECO_DB) ECO_ROUTE=$(ECO_ROUTE)
-ECO_SCRIPTS  = flow/eco.tcl flow/settings.tcl flow/corner_reports.tcl flow/route_cleanup.tcl constraints/qid_func.sdc constraints/qid_shift.sdc
+ECO_SCRIPTS  = flow/eco.tcl flow/extract.tcl flow/settings.tcl flow/corner_reports.tcl flow/route_cleanup.tcl constraints/qid_func.sdc constraints/qid_shift.sdc
 
 .PHONY: eco eco-gds eco-check eco-check-selftest kit-update-check kit-update-check-selftest eco-force
 
@@ -43,6 +43,8 @@ $(FLOW_STAMPS)/eco_gds: $(FLOW_STAMPS)/eco flow-force
 # of the session is kept aside, so that make never takes it for done.
 $(ECO_DB): $(FLOW_STAMPS)/eco | $(ECO_INPUT) $(KIT_UPDATE)/banned_cells.txt
 	@mkdir -p $(ECO_OUT)/reports
+	$(FLOW_ENV) STAGE_INPUT=$(ECO_INPUT) RCX_RULES=$(KIT_UPDATE)/rcx_patterns.rules SPEF=$(ECO_OUT)/7_eco_closed.spef \
+	  $(OPENROAD) -log $(ECO_OUT)/7_0_extract.log flow/extract.tcl
 	$(ECO_ENV) STAGE_INPUT=$(ECO_INPUT) ECO_STEP=repair \
 	  flock $(ROUTER_LOCK) $(OPENROAD) -log $(ECO_OUT)/7_1_eco.log flow/eco.tcl \
 	  || { mv -f $@ $(ECO_OUT)/7_eco_failed.odb 2>/dev/null; exit 1; }

@@ -74,9 +74,21 @@ foreach cell $dont_use {
 # Scenes: both modes at both corners on the updated extraction
 # -----------------------------------------------------------------------------
 
-set spef [expr {$eco_step eq "repair" ? "${eco_name}_closed.spef" : "$eco_name.spef"}]
-extract_parasitics -ext_model_file $kit_update/rcx_patterns.rules
-write_spef $spef
+# The repair step keeps the wires of every net it does not touch, and
+# extraction drops the router's patches from the wires it reads, so that
+# step reads the closed database's extraction with the updated rules from a
+# session of its own (flow/extract.tcl, run by make). The report step, which
+# writes no database, extracts here.
+if {$eco_step eq "repair"} {
+  set spef ${eco_name}_closed.spef
+  if {![file exists $spef]} {
+    error "eco: no extraction of the closed database at $spef"
+  }
+} else {
+  set spef $eco_name.spef
+  extract_parasitics -ext_model_file $kit_update/rcx_patterns.rules
+  write_spef $spef
+}
 read_spef -name extracted $spef
 
 # A mode's scenes must exist before its SDC is read, since the port delays
@@ -504,8 +516,11 @@ puts "eco: [llength $touched] nets rewired"
 # incremental global route leaves guides on every net, so wires kept beside
 # them were routed over a second time. Every signal wire is destroyed and the
 # block is routed again from the guides, the touched nets' guides being new.
-# Pin access is left to the router, since a pin_access run ahead of the end
-# of the global route made it drop the wires of every net.
+# Routing only the touched nets and their neighbours, with the other nets'
+# guides cleared, stopped on a pin without access three times in the
+# closure flow (R13). Pin access is left to the router, since a pin_access
+# run ahead of the end of the global route made it drop the wires of every
+# net.
 global_route -end_incremental -congestion_report_file $eco_reports/eco_congestion.rpt
 
 set filler_cells {}

@@ -3,17 +3,18 @@
 # =============================================================================
 
 FLOW_OUT     ?= build/flow
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 14
 QID_RTL      ?= rtl/qid_pkg.sv $(filter-out rtl/qid_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 OPENROAD      = openroad -exit -no_init -threads $(FLOW_THREADS)
 
-# The final database is taken after the repair on the routed database, or
-# straight from detailed routing with ROUTE_REPAIR=no
+# The final database is taken after the repair on the routed database, its
+# Vt ECO on the extraction and the grid's fill over the macros, or straight
+# from detailed routing with ROUTE_REPAIR=no
 ROUTE_REPAIR ?= yes
 ifeq ($(ROUTE_REPAIR),yes)
-FINAL_FROM       = $(FLOW_OUT)/5_3_route_repair.odb
-FINAL_FROM_STAMP = $(FLOW_OUT)/stamps/route_repair
+FINAL_FROM       = $(FLOW_OUT)/5_5_grid_fill.odb
+FINAL_FROM_STAMP = $(FLOW_OUT)/stamps/grid_fill
 else
 FINAL_FROM       = $(FLOW_OUT)/5_route.odb
 FINAL_FROM_STAMP = $(FLOW_OUT)/stamps/route
@@ -30,7 +31,7 @@ CORNER_SCRIPTS = flow/settings.tcl flow/read_corners.tcl flow/checks.tcl flow/co
 
 export QID_RTL
 
-.PHONY: flow-synth flow-floorplan flow-place-global flow-place-detail flow-cts flow-global-route flow-route flow-route-repair flow-final flow-gds
+.PHONY: flow-synth flow-floorplan flow-place-global flow-place-detail flow-cts flow-global-route flow-route flow-route-repair flow-route-eco flow-grid-fill flow-final flow-gds
 .PHONY: flow-check flow-ir flow-image flow-route-image flow-clean flow-force
 
 flow-synth:        $(FLOW_OUT)/1_synth.v
@@ -41,6 +42,8 @@ flow-cts:          $(FLOW_OUT)/4_cts.odb $(FLOW_OUT)/reports/cts_timing.txt $(FL
 flow-global-route: $(FLOW_OUT)/5_1_grt.odb $(FLOW_OUT)/reports/grt_timing.txt
 flow-route:        $(FLOW_OUT)/5_route.odb
 flow-route-repair: $(FLOW_OUT)/5_3_route_repair.odb
+flow-route-eco:    $(FLOW_OUT)/5_4_route_eco.odb
+flow-grid-fill:    $(FLOW_OUT)/5_5_grid_fill.odb
 flow-final:        $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/reports/final_timing.txt $(FLOW_OUT)/reports/clock_report_final.txt
 flow-gds:          $(FLOW_OUT)/6_final.gds
 
@@ -93,6 +96,10 @@ $(FLOW_STAMPS)/grt:          $(FLOW_STAMPS)/cts flow/global_route.tcl constraint
 $(FLOW_STAMPS)/route:        $(FLOW_STAMPS)/grt flow/route.tcl $(CORNER_SCRIPTS) flow-force
 	$(flow_stamp)
 $(FLOW_STAMPS)/route_repair: $(FLOW_STAMPS)/route flow/route_repair.tcl flow/route_cleanup.tcl flow/vt_swap.tcl constraints/qid_func.sdc $(CORNER_SCRIPTS) flow-force
+	$(flow_stamp)
+$(FLOW_STAMPS)/route_eco:    $(FLOW_STAMPS)/route_repair flow/route_eco.tcl flow/extract.tcl flow/vt_swap.tcl constraints/qid_func.sdc $(CORNER_SCRIPTS) flow-force
+	$(flow_stamp)
+$(FLOW_STAMPS)/grid_fill:    $(FLOW_STAMPS)/route_eco flow/grid_fill.py flow-force
 	$(flow_stamp)
 $(FLOW_STAMPS)/final:        $(FINAL_FROM_STAMP) flow/final.tcl constraints/qid_func.sdc $(CORNER_SCRIPTS) flow-force
 	$(flow_stamp)
@@ -194,6 +201,16 @@ $(FLOW_OUT)/5_route.odb: $(FLOW_STAMPS)/route | $(FLOW_OUT)/5_1_grt.odb
 # Timing repair on extracted wiring, and the changed nets routed again
 $(FLOW_OUT)/5_3_route_repair.odb: $(FLOW_STAMPS)/route_repair | $(FLOW_OUT)/5_route.odb
 	$(FLOW_ENV) STAGE_INPUT=$(FLOW_OUT)/5_route.odb STAGE_OUTPUT=$@ flock $(ROUTER_LOCK) $(OPENROAD) -log $(FLOW_OUT)/5_3_route_repair.log flow/route_repair.tcl
+
+# Setup ECO by Vt on the extraction of the routed database, made in a
+# session of its own; no pin or wire moves
+$(FLOW_OUT)/5_4_route_eco.odb: $(FLOW_STAMPS)/route_eco | $(FLOW_OUT)/5_3_route_repair.odb
+	$(FLOW_ENV) STAGE_INPUT=$(FLOW_OUT)/5_3_route_repair.odb SPEF=$(FLOW_OUT)/5_4_before_eco.spef $(OPENROAD) -log $(FLOW_OUT)/5_4_extract.log flow/extract.tcl
+	$(FLOW_ENV) STAGE_INPUT=$(FLOW_OUT)/5_3_route_repair.odb SPEF=$(FLOW_OUT)/5_4_before_eco.spef STAGE_OUTPUT=$@ $(OPENROAD) -log $(FLOW_OUT)/5_4_route_eco.log flow/route_eco.tcl
+
+# M7 straps over the macros on the tracks that routing left free
+$(FLOW_OUT)/5_5_grid_fill.odb: $(FLOW_STAMPS)/grid_fill | $(FLOW_OUT)/5_4_route_eco.odb
+	$(FLOW_ENV) STAGE_INPUT=$(FLOW_OUT)/5_4_route_eco.odb STAGE_OUTPUT=$@ $(OPENROAD_PY) flow/grid_fill.py > $(FLOW_OUT)/5_5_grid_fill.log 2>&1
 
 # -----------------------------------------------------------------------------
 # Final database, netlist, DEF, SDC and GDS

@@ -49,12 +49,13 @@ foreach layer $ideal {
 # Power per instance
 # -----------------------------------------------------------------------------
 
-# The workload of the first routed database drew 133.8 mW in the macros and
-# 49.6 mW in the cells at TT. The macros keep that split by type, and the
-# cells share theirs by area, since the drop depends on where the current
-# enters far more than on which cell draws it.
+# The sign-off power check of R12 (workload test=workload,seed=1, TT) gave
+# 133.8 mW to the macros and 49.6 mW to the cells. Each macro type keeps
+# the figure its instances drew there, and the cells share theirs by area,
+# since the drop depends on where the current enters far more than on
+# which cell draws it.
 set cell_mw  49.6
-set macro_mw [dict create fakeram_256x128 8.4 fakeram7_64x256 5.0 fakeram7_64x28 1.7]
+set macro_mw [dict create fakeram_256x128 8.0 fakeram7_256x128 8.0 fakeram7_64x256 6.0 fakeram7_64x28 4.0]
 
 set cell_area 0.0
 foreach inst [$block getInsts] {
