@@ -72,8 +72,10 @@ proc swap_flops_to_slvt {margin hold_margin} {
         continue
       }
       set cell [get_property $inst ref_name]
-      if {[regexp {^((?:SDF|DFF)\S*_ASAP7_75t_)(R|L)$} $cell -> stem vt]} {
-        dict set flops [get_full_name $inst] [list $inst $cell ${stem}SL]
+      set name [get_full_name $inst]
+      if {[regexp {^((?:SDF|DFF)\S*_ASAP7_75t_)(R|L)$} $cell -> stem vt] &&
+          ![info exists ::flops_kept($name)]} {
+        dict set flops $name [list $inst $cell ${stem}SL]
       }
     }
   }
@@ -85,6 +87,7 @@ proc swap_flops_to_slvt {margin hold_margin} {
     set hold [flop_hold_slack $inst]
     if {$hold < $hold_margin} {
       replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+      set ::flops_kept($name) 1
       incr undone
       puts [format "route_eco: %s kept at %s, hold %.1f ps as SLVT" $name $cell $hold]
     } else {
@@ -94,7 +97,13 @@ proc swap_flops_to_slvt {margin hold_margin} {
   puts "route_eco: $swapped flops to SLVT, $undone kept for hold"
   return $swapped
 }
-swap_flops_to_slvt $setup_margin $hold_margin
+# A swap can leave another flop at the head of a path still short, so the
+# flops are looked for again until a pass finds none to swap
+for {set pass 1} {$pass <= 5} {incr pass} {
+  if {![swap_flops_to_slvt $setup_margin $hold_margin]} {
+    break
+  }
+}
 write_corner_timing route_eco_swapped
 
 write_db $stage_output
