@@ -39,6 +39,7 @@ pitch = tracks[1] - tracks[0]
 # keeps the wider via enclosures off a neighbour's wire
 END_CLEAR = 300
 SIDE_CLEAR = pitch + half
+END_EXTENSION = 100
 
 
 def fail(message):
@@ -140,8 +141,12 @@ for inst in sorted(block.getInsts(), key=lambda i: i.getName()):
             m8_over = sorted(below, key=lambda b: -b[3])[:1] + sorted(above, key=lambda b: b[1])[:1]
         if not m8_over:
             fail(f"{inst.getName()}: no {name} M8 strap within reach")
-        y0 = min([y_lo] + [b[1] for b in m8_over])
-        y1 = max([y_hi] + [b[3] for b in m8_over])
+        # The strap runs past its outermost crossings, since a strap that
+        # ended on an M8 edge left its last V7 cuts short of the deck's
+        # 11 nm end enclosure by M7 (V7.M7.EN.1, 28 markers in a sample of
+        # the die at R13)
+        y0 = min([y_lo] + [b[1] for b in m8_over]) - END_EXTENSION
+        y1 = max([y_hi] + [b[3] for b in m8_over]) + END_EXTENSION
 
         count = 0
         for k, x in enumerate(tracks):
