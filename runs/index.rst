@@ -125,6 +125,15 @@ derate, so every figure here is an estimate.
      - 0 (router)
      - 133,209
      - n/a
+   * - :doc:`r13_routed_eco_and_grid_fill`
+     - Vt ECO and M7 fill, whole sign-off run; fixes judged with ``--only``
+     - -3.4 (+34.2 with the fixes)
+     - -0.003
+     - 5.5 (FF)
+     - 0
+     - 28 markers, 16 with the fixes
+     - 133,209
+     - n/a
 
 
 The bench, mutant and model runs that decided the RTL are recorded in

@@ -107,3 +107,112 @@ one buffer:
    fast   hold         -7.8         -7.8        1
 
 The slews over the limit stay as they were at R12.
+
+Whole sign-off run on the R13 final database
+--------------------------------------------
+
+The stages were run by make at fourteen threads, and ``signoff run
+signoff/qid.toml --record`` ran whole on ``build/flow`` at ten jobs
+(``build/signoff/full``, flow scripts of commit ``60a3c6d``), took
+166 minutes (wall clock; the largest process held 16.0 GB). The verdict line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL qid (not signed off): 22 passed; failed: ir, drc, clocks;
+     open: routing, slack, electrical; not applicable: frozen, antenna,
+     rebuilt, levels, faults, record
+
+   PASS  lock, design, size, structure, bench (16 of 16), equiv, coverage,
+         crossings, rtl, placement, grid, lvs, gatesim (24 of 24), mutants,
+         power (183.4 mW), parasitics, corners, sdc, macros, goals,
+         constrained, exceptions
+   FAIL  ir       only the item "nothing fails under the pending row qid:ir"
+   FAIL  clocks   only the item "nothing fails under the pending row qid:clocks";
+                  port-register skew 26.7 ps at SS (at most 47.1), clock slew
+                  33.0 ps at TT (at most 60)
+   FAIL  drc      rule/V7.M7.EN.1: 28 markers
+   OPEN  routing  rules/Metal_Spacing/M1: 2 markers at (230.89, 10.31 um)
+   OPEN  slack    setup/func/SS -3.4 ps on 1 of 34,541 endpoints
+   OPEN  electrical  35 slews over 320 ps at SS and FF, 27 at TT, both modes
+
+The static drop passed, worst at the 64x28 macro as before:
+
+.. code-block:: text
+
+   rail   worst (mV)   worst %   at
+   VDD       12.46      1.780    u_reasm.u_ranges.u_macro (215.917, 5.280)
+   VSS       11.05      1.579    u_reasm.u_ranges.u_macro (215.917, 4.896)
+
+Setup at SS missed on one endpoint, the lane 0 packet-number chain, whose
+new worst path started at an RVT flop that the single pass of the flop swap
+had not looked at:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.003436 ns (at least 0),
+     g_lane[0].u_lane.number_length[1]$_DFFE_PP_/QN to
+     g_lane[0].u_lane.number_work[29]$_DFFE_PP_/D; 1 of 34541 endpoints miss
+
+DRC failed on the new straps' ends, where a strap ended on an M8 strap's
+edge and its last V7 cuts lacked the end enclosure:
+
+.. code-block:: text
+
+   fail rule/V7.M7.EN.1: 28 of 'Min. enclosure of V7 by M7 on at least two
+     opposite sides : 11nm' at (99.92, 172.69) in qid, (106.83, 172.69) ...
+   note: the deck ran on 166 of the die's 828 windows
+
+Twelve of the 28 markers lie at the fill straps' ends over the 64x256
+macro; the other 16 lie at the ends of the core grid's M7 straps by the
+north and south core edges. Two fixes followed the run: the flop swap is
+repeated until a pass swaps none (commit ``0405340``) and each fill strap
+runs 0.1 um past its outermost crossings (commit ``6af1eff``).
+
+Those scripts, run outside make
+-------------------------------
+
+The two changed stages were run by hand on the R12 repair database with the
+committed scripts (``/tmp`` folders, two and four threads), followed by the
+final stage and the GDS recipe of ``flow/flow.mk``: the flop swap took 14,
+2, 2, 1 and 1 flops to SLVT in five passes, and the fill added the same
+straps and via arrays as before. That database was judged with ``--only``
+(``build/signoff/r13_next_timing``: slack, electrical, clocks;
+``build/signoff/r13_next_layout``: drc, ir, routing; the timing run read the
+final database before the fill's extension, which changes no signal wire):
+
+.. code-block:: text
+
+   r13_next_timing: FAIL slack   only "nothing fails under the pending row qid:slack"
+                    FAIL clocks  only "nothing fails under the pending row qid:clocks"
+                    OPEN electrical  the same 35, 27 and 35 pins
+   r13_next_layout: FAIL ir      only "nothing fails under the pending row qid:ir";
+                                 VDD 1.780%, VSS 1.579%
+                    FAIL drc     rule/V7.M7.EN.1: 16 markers, none at a fill
+                                 strap; all at the ends of the core grid's M7
+                                 straps by the north and south core edges,
+                                 e.g. (140.43, 217.45) and (164.64, 2.59 um),
+                                 which were among the 28 of the whole run
+                    OPEN routing the same 2 M1 markers
+
+Worst slack by mode and corner in the sign-off reports (ns):
+
+.. code-block:: text
+
+   database               mode   SS setup  TT setup  FF setup   SS hold  TT hold  FF hold
+   R13 whole run          func    -0.0034    0.1410    0.1909    0.0243   0.0150   0.0055
+   R13 whole run          shift    0.6342    0.7395    0.7962    0.0161   0.0116   0.0055
+   scripts of 6af1eff     func     0.0342    0.1410    0.1909    0.0243   0.0150   0.0055
+   scripts of 6af1eff     shift    0.6342    0.7395    0.7962    0.0161   0.0116   0.0055
+
+The make stages have not rebuilt that database yet; the next build will, and
+a whole run on it is the next step.
+
+The fill's self-test was run by hand with the commands of ``make
+grid-fill-selftest`` on ``5_4_route_eco.odb``: the stage failed on both
+planted straps (``VDD strap at 175696 on a reserved track``, ``VDD strap at
+182480 over a signal shape``) and wrote no database. Not run on R13: the
+hand-off views, the update's headroom, the own checks (``make checks``) and
+the kit update's ECO.
+The slews need buffers and routing; the pin without access that stopped the
+incremental route is not understood, and a full reroute after a repair with
+larger slew margins is the other way, at about 75 minutes.
