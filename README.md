@@ -27,7 +27,7 @@ run (commits `0405340`, `6af1eff`); a database built by those scripts, run
 outside make, was judged with `--only`, and the make stages have not yet
 rebuilt it.
 
-| Class | R07 miss | R12 (checks run alone) | R13 whole run (scripts of `60a3c6d`) | Scripts of `6af1eff`, `--only`, database built outside make |
+| Class | R07 miss | R12 (checks run alone) | R13 whole run (scripts of `60a3c6d`) | Fixes of `0405340` (slack, electrical, clocks) and `6af1eff` (ir, drc, routing), `--only`, databases built outside make |
 |---|---|---|---|---|
 | rtl, equiv, gatesim | 18 RTL registers without a partner | not run | pass (gatesim 24 of 24, on the final netlist too) | not run |
 | ir (2.5% per rail) | 11.9% VDD, 7.1% VSS | 2.557% VDD, 2.521% VSS at the 64x28 macro | pass: 1.780% VDD, 1.579% VSS, both at the 64x28 macro | pass: the same figures |
@@ -40,7 +40,7 @@ rebuilt it.
 Passed in the R13 whole run besides: lock, design, size, structure, bench
 (16 of 16), coverage, crossings, mutants, placement, grid, lvs, power
 (183.4 mW), parasitics and corners; antenna has nothing to judge (the kit
-has no antenna rules). The verdict line was `SIGNOFF FAIL qid (not signed off): 22 passed; failed: ir, drc, clocks; open: routing, slack, electrical`; ir and clocks failed only on their pending rows, which nothing failed under any more (port-register skew 26.7 ps against 47.1 ps at SS, clock slew 33.0 ps at TT), and those rows are now removed. The run took 168 minutes at ten jobs.
+has no antenna rules). The verdict line was `SIGNOFF FAIL qid (not signed off): 22 passed; failed: ir, drc, clocks; open: routing, slack, electrical`; ir and clocks failed only on their pending rows, which nothing failed under any more (port-register skew 26.7 ps against 47.1 ps at SS, clock slew 33.0 ps at TT), and those rows are now removed. The run took 166 minutes at ten jobs.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
