@@ -40,6 +40,8 @@ pitch = tracks[1] - tracks[0]
 END_CLEAR = 300
 SIDE_CLEAR = pitch + half
 END_EXTENSION = 100
+SHORT_EXTENSION = 16
+spacing = m7.getSpacing()
 
 
 def fail(message):
@@ -109,11 +111,62 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+swires = {name: odb.dbSWire_create(block.findNet(name), "ROUTED") for name in ("VDD", "VSS")}
+
+# -----------------------------------------------------------------------------
+# Ends of the core straps
+# -----------------------------------------------------------------------------
+
+# The grid generator ends each core M7 strap on the edge of its last via
+# array, and a V7 array 1.6 um long leaves its end cut 4 nm inside the M7
+# end, against the deck's 11 nm (V7.M7.EN.1, 16 markers by the north and
+# south core edges at R13). Each end is run on past its outermost via where
+# the track beyond is clear of signal shapes.
+end_vias = {}
+for name in ("VDD", "VSS"):
+    for swire in block.findNet(name).getSWires():
+        for box in swire.getWires():
+            if not box.isVia():
+                continue
+            via = box.getTechVia() or box.getBlockVia()
+            if m7 not in (via.getBottomLayer(), via.getTopLayer()):
+                continue
+            end_vias.setdefault((name, (box.xMin() + box.xMax()) // 2), []).append(
+                (box.yMin(), box.yMax()))
+
+extended = 0
+end_blocked = []
+for name in ("VDD", "VSS"):
+    for x0, y0, x1, y1 in straps.get((name, "M7"), []):
+        x = (x0 + x1) // 2
+        spans = [v for v in end_vias.get((name, x), []) if v[0] < y1 and v[1] > y0]
+        if not spans:
+            continue
+        low = min(v[0] for v in spans)
+        high = max(v[1] for v in spans)
+        for side in (-1, 1):
+            # The full run first, then the shortest that meets the rule with
+            # one spacing clear of any signal shape
+            done = False
+            for run, clear_end, clear_side in ((END_EXTENSION, END_CLEAR, SIDE_CLEAR + half),
+                                               (SHORT_EXTENSION, spacing, half + spacing)):
+                start, end = (low - run, y0) if side < 0 else (y1, high + run)
+                if end <= start:
+                    done = True
+                    break
+                keep = (x - clear_side, start - clear_end, x + clear_side, end + clear_end)
+                if not any(overlaps(keep, s) for s in signal):
+                    odb.dbSBox_create(swires[name], m7, x - half, start, x + half, end, "STRIPE")
+                    extended += 1
+                    done = True
+                    break
+            if not done:
+                end_blocked.append((name, x, start, end))
+
 # -----------------------------------------------------------------------------
 # New straps
 # -----------------------------------------------------------------------------
 
-swires = {name: odb.dbSWire_create(block.findNet(name), "ROUTED") for name in ("VDD", "VSS")}
 added = {}
 cuts = {}
 for inst in sorted(block.getInsts(), key=lambda i: i.getName()):
@@ -195,6 +248,9 @@ with open(f"{flow_out}/reports/grid_fill.txt", "w") as report:
     for (inst_name, name), count in sorted(added.items()):
         report.write(f"{inst_name:45s} {name} {count:4d}\n")
     report.write(f"via arrays: M6-M7 {cuts.get(('M6', 'M7'), 0)}, M7-M8 {cuts.get(('M7', 'M8'), 0)}\n")
+    report.write(f"core strap ends run past their last via: {extended}, left short for signal wiring: {len(end_blocked)}\n")
+    for name, x, start, end in end_blocked:
+        report.write(f"  {name} strap at x {x / 1000:.3f} um, {start / 1000:.3f} to {end / 1000:.3f} um\n")
 print(open(f"{flow_out}/reports/grid_fill.txt").read())
 
 # Every macro gets straps of both rails, or the stage fails

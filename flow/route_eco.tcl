@@ -8,10 +8,11 @@
 # routed database itself, read from a session of its own, and changes no
 # pin and no wire: the cells of every path short of the setup margin at SS
 # take their SLVT twin, and then the flops at both ends of each path still
-# short, each flop kept only if hold at FF stays met with a margin. Slew
-# repair needs new cells and routing, which this stage does not do (R13:
-# routing only the touched nets and their neighbours stopped on a pin
-# without access three times).
+# short, each flop kept only if hold at FF stays met with a margin. The
+# drivers of pins near the slew limit take SLVT as well. Buffering needs new
+# cells and routing, which this stage does not do (R13: routing only the
+# touched nets and their neighbours stopped on a pin without access three
+# times), so the routed repair before it buffers the nets at risk.
 # The final stage's report times the result on a new extraction.
 
 source flow/read_corners.tcl
@@ -104,6 +105,50 @@ for {set pass 1} {$pass <= 5} {incr pass} {
     break
   }
 }
+
+# -----------------------------------------------------------------------------
+# 2. Slew by SLVT
+# -----------------------------------------------------------------------------
+
+# Drivers of pins within 5% of the slew limit take their SLVT twin, which
+# helps where the driver rather than the wire sets the slew (R13: a scan flop
+# with 20 fF on its QN). Flops keep the hold check of the setup swap.
+set slew_limit 320e-12
+set_max_transition [sta::time_sta_ui [expr {0.95 * $slew_limit}]] [current_design]
+sta::with_output_to_variable slew_text {report_check_types -max_slew -violators}
+set_max_transition [sta::time_sta_ui $slew_limit] [current_design]
+set slew_drivers [dict create]
+foreach line [split $slew_text \n] {
+  if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq "" || [$pin net] eq "NULL"} {
+    continue
+  }
+  if {[[sta::sta_to_db_net [$pin net]] getSigType] eq "CLOCK"} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [$pin net] -filter "direction == output"] {
+    set inst [get_cells -of_objects $driver]
+    dict set slew_drivers [get_full_name $inst] $inst
+  }
+}
+set slew_swapped 0
+dict for {name inst} $slew_drivers {
+  set cell [get_property $inst ref_name]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $cell -> stem vt] || [info exists ::flops_kept($name)]} {
+    continue
+  }
+  replace_cell $inst [lindex [get_lib_cells */${stem}SL] 0]
+  if {[regexp {^(DFF|SDF)} $cell] && [flop_hold_slack $inst] < $hold_margin} {
+    replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+    continue
+  }
+  incr slew_swapped
+}
+puts "route_eco: [dict size $slew_drivers] drivers of pins over [expr {int(0.95 * $slew_limit * 1e12)}] ps, $slew_swapped to SLVT"
+
 write_corner_timing route_eco_swapped
 
 write_db $stage_output

@@ -25,6 +25,37 @@ foreach corner {slow fast} {
 }
 write_corner_timing route_before_repair
 
+# Nets whose extracted slew at some pin is already past three quarters of
+# the limit. The placement estimate times them well inside it, since their
+# routes detour or drop to the thin layers, so repair_design leaves them,
+# and after routing again they were over (R13: 35 pins, 83 loads of one
+# BUFx10 at 342 ps extracted against 119 ps estimated). Each is buffered to
+# a short wire length below.
+set slew_limit   320e-12
+set risk_share   0.75
+set risk_wire_um 30
+set_max_transition [sta::time_sta_ui [expr {$risk_share * $slew_limit}]] [current_design]
+sta::with_output_to_variable risk_text {report_check_types -max_slew -violators}
+set_max_transition [sta::time_sta_ui $slew_limit] [current_design]
+set risk_nets [dict create]
+foreach line [split $risk_text \n] {
+  if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    continue
+  }
+  set net [$pin net]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+    dict set risk_nets [get_full_name $net] 1
+  }
+}
+puts [format "route_repair: %d nets with a pin over %.0f ps" [dict size $risk_nets] [expr {$risk_share * $slew_limit * 1e12}]]
+
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
@@ -56,6 +87,19 @@ proc design_is_routed {} {
 }
 
 repair_design -slew_margin 10 -cap_margin 10
+set risk_repaired 0
+dict for {name _} $risk_nets {
+  set net [sta::find_net $name]
+  if {$net eq "NULL" || $net eq ""} {
+    continue
+  }
+  if {[catch {rsz::repair_net_cmd $net [sta::distance_ui_sta $risk_wire_um] 20 20} message]} {
+    puts "route_repair: $name not repaired: $message"
+  } else {
+    incr risk_repaired
+  }
+}
+puts "route_repair: $risk_repaired nets buffered to $risk_wire_um um"
 repair_timing -setup -setup_margin 5 -repair_tns 100
 swap_to_slvt 35.0 0.20
 repair_timing -hold -hold_margin 5
