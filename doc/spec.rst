@@ -557,9 +557,9 @@ synthesis, floorplan, macro and pin placement, scan flop swap, power grid,
 global placement, scan stitching, detailed placement, clock trees, SRAM clock
 taps, shift-mode hold repair, global routing with repair, filler cells and
 detailed routing, repair on the routed database's extraction with the block
-routed again, an ECO on the new extraction that routes again only the nets
-it touches and their neighbours, the M7 straps over the macros, and the
-final database with its netlist, DEF, SDC and GDS.
+routed again, a Vt ECO on the new extraction that moves no wire, the M7
+straps over the macros and at the ends of the core straps, and the final
+database with its netlist, DEF, SDC and GDS.
 ``make views`` writes the hand-off views and ``make eco-headroom`` times the
 final database under the late kit update.
 
@@ -591,6 +591,21 @@ routes at both corners before detailed routing. Every row is filled with the
 filler cells of all three threshold voltages before detailed routing. The
 kit's technology LEF defines no antenna rules and the flow's KLayout rule deck
 has no density rule, so no diode is inserted and no metal fill is added.
+
+The repair on the routed database times every net on its extraction, but a
+net that it changes is timed on the placement estimate until the block is
+routed again. On the R13 final database the estimate matched the extraction
+on average (0.19 fF and 26 ohm per um of two-pin net against 0.17 fF and
+32 ohm) but not on nets that detour or stay on M2 and M3, which reached
+three times their estimated slew. So every net with a pin over 240 ps, three quarters of the 320 ps
+limit, on the extraction is buffered to 30 um of wire before routing, and
+the Vt ECO after routing gives the driver of any pin within 5% of the limit
+its SLVT twin.
+
+The power grid generator ends each core M7 strap at the edge of its last
+via array, which leaves the end cut of a 1.6 um V7 array 4 nm inside the
+strap against the rule deck's 11 nm. The fill stage runs every such end on
+by 0.1 um, or by 16 nm where a signal wire lies near.
 
 8.3 Sign-off
 ------------
