@@ -8,6 +8,20 @@ source flow/corner_reports.tcl
 set ::clock_tree_built 1
 read_sdc constraints/qid_func.sdc
 
+# corner_slack gives the first path group's slack when no path fails, so
+# the worst path of every group is looked at here
+proc headroom_slack {corner side} {
+  lassign [corner_slack $corner $side] worst total failing
+  if {!$failing} {
+    set worst 1e30
+    foreach path_end [find_timing_paths -path_delay $side -scenes $corner \
+                        -group_path_count 1 -endpoint_path_count 1] {
+      set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
+  }
+  return [list $worst $total $failing]
+}
+
 set kit_update $flow_out/kit_update
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "extraction"}]
 if {$parasitics ni {extraction global_routing}} {
@@ -52,29 +66,29 @@ if {$parasitics eq "extraction"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $flow_out/eco_headroom_kit.spef
   read_spef -corner slow $flow_out/eco_headroom_kit.spef
-  set setup_kit [corner_slack slow max]
+  set setup_kit [headroom_slack slow max]
 
   extract_parasitics -ext_model_file $kit_update/rcx_patterns.rules
   write_spef $flow_out/eco_headroom_updated.spef
   foreach corner {slow fast} {
     read_spef -corner $corner $flow_out/eco_headroom_updated.spef
   }
-  set setup_updated [corner_slack slow max]
+  set setup_updated [headroom_slack slow max]
 } else {
   set source_kit     "$parasitics estimate, $platform/setRC.tcl"
   set source_updated "$parasitics estimate, $kit_update/setRC.tcl"
 
   estimate_parasitics -$parasitics
-  set setup_kit [corner_slack slow max]
+  set setup_kit [headroom_slack slow max]
 
   # set_wire_rc copies the layer's values when it is called, so the clock
   # wires are set again after the update
   source $kit_update/setRC.tcl
   set_wire_rc -clock -layer M5
   estimate_parasitics -$parasitics
-  set setup_updated [corner_slack slow max]
+  set setup_updated [headroom_slack slow max]
 }
-set hold_updated [corner_slack fast min]
+set hold_updated [headroom_slack fast min]
 
 # -----------------------------------------------------------------------------
 # Report
