@@ -134,6 +134,15 @@ derate, so every figure here is an estimate.
      - 28 markers, 16 with the fixes
      - 133,209
      - n/a
+   * - :doc:`r14_slew_risk_and_strap_ends`
+     - routed repair to GDS by make, whole sign-off run
+     - +32.1
+     - 0
+     - 5.3 (FF)
+     - 0
+     - 0
+     - 133,615
+     - 15,561
 
 
 The bench, mutant and model runs that decided the RTL are recorded in
