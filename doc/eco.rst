@@ -45,19 +45,24 @@ and estimates ahead of routing err on the slow side.
 Every banned instance is replaced in its own threshold voltage. Where the kit
 has a legal cell of the same function and pins, the instance keeps its name
 and changes master. The kit has no other drive of FAx1 and HAxp5, and no other
-inverting majority, so these become small gate networks whose cells are named
-after the banned instance with the suffix ``_replace_ROLE``. The replacements
+inverting majority, so these become a gate or a small gate network whose cells
+are named after the banned instance with the suffix ``_replace_ROLE``. The replacements
 are listed in the following table.
 
 ==================  =============================  ==============================
 Banned cell         Replacement                    Reason
 ==================  =============================  ==============================
-XOR2xp5             XOR2x2                         Same input load (0.8 to 0.9 fF
-                                                   against 0.9 fF), four times
-                                                   the drive
-XNOR2xp5            XNOR2x2                        As XOR2xp5
-MAJIxp5             MAJx2 followed by INVx1        MAJx2 is non-inverting and has
-                                                   the same input load
+XOR2xp5             XOR2x2, or XOR2x1 on a path    XOR2x2 has the same input load
+                    within 25 ps of failing        (0.8 to 0.9 fF against 0.9
+                                                   fF) and four times the drive.
+                                                   XOR2x1 is about 10 ps faster
+                                                   at light loads, for 1.5 fF on
+                                                   each input
+XNOR2xp5            XNOR2x2, or XNOR2x1 on a path  As XOR2xp5
+                    within 25 ps of failing
+MAJIxp5             AOI222xp33, each input on two  The inverting majority in one
+                    pins                           stage, with 0.9 to 1.0 fF on
+                                                   each input
 FAx1                MAJx2 and INVx1 for CON,       CON is the inverted majority,
                     XOR2x2 and XNOR2x2 for SN      SN the inverted three-input
                                                    sum
@@ -73,38 +78,53 @@ resize any replacement cell.
 3 ECO Stage
 ===========
 
-``flow/eco.tcl`` runs in two OpenROAD sessions. The first reads
-``$(FLOW_OUT)/6_final.odb`` and writes ``$(FLOW_OUT)/eco/7_eco.odb`` with its
-DEF, netlist and functional SDC. It holds the router's lock for the whole
-session and takes these steps:
+``flow/eco.tcl`` runs in three OpenROAD sessions, each chosen by
+``ECO_STEP``, with an extraction in a session of its own ahead of the first
+two. Extraction drops the router's patches from the wires it reads, so a
+session that keeps wires never extracts.
 
-1. The closed database's extraction with the updated rules is read; it is
-   made by ``flow/extract.tcl`` in a session of its own, since extraction
-   drops the router's patches from the wires it reads, and this step keeps
-   wires. Both modes (``constraints/qid_func.sdc``,
-   ``constraints/qid_shift.sdc``) are timed at the slow and the fast
-   corner, four scenes in one session.
+The repair step reads ``$(FLOW_OUT)/6_final.odb`` and writes
+``$(FLOW_OUT)/eco/7_1_eco_route.odb``. It holds the router's lock for the
+whole session and takes these steps:
+
+1. The closed database's extraction with the updated rules is read. Both
+   modes (``constraints/qid_func.sdc``, ``constraints/qid_shift.sdc``) are
+   timed at the slow and the fast corner, four scenes in one session.
 2. Fillers are removed and incremental global routing starts from the closed
    database's guides.
 3. Every banned instance is replaced as section 2 gives, and no banned
-   instance may remain. The new and changed cells are legalised with every
-   other cell locked.
-4. Slew and capacitance, setup and then hold (5 ps margin) are repaired in all
-   four scenes, with zero slew and capacitance margins, no gate cloning and
-   buffering capped at 1% of the instances. Each net that the repair changes
-   is estimated from its placement with the updated wire values, and every
-   other net keeps its extraction. The repair's cells are legalised with
+   instance may remain. The slack that decides between the x1 and x2 XOR
+   cells is the worst setup slack at the cell's output in the four scenes,
+   read before any cell changes. The new and changed cells are legalised with
    every other cell locked.
-5. The incremental global route gives new guides to every net whose pins
+4. Every logic cell of a path within 20 ps of failing at SS takes its SLVT
+   twin, and where a path's logic is all SLVT, the flops at its ends do too,
+   each kept only if hold at FF in both modes stays 3 ps or more.
+5. Slew and capacitance, then hold (5 ps margin) are repaired in all four
+   scenes, with zero slew and capacitance margins and buffering capped at 1%
+   of the instances. Each net that the repair changes is estimated from its
+   placement with the updated wire values, and every other net keeps its
+   extraction. Setup is not repaired here: in a trial on the R14 database
+   the resizer read the worst path at -29 ps on its estimates against
+   -4.8 ps on the extraction, and ended at -62 ps. The repair's cells are
+   legalised with every other cell locked.
+6. The incremental global route gives new guides to every net whose pins
    changed, or one of whose cells is new, resized or moved. Fillers are
    inserted and supplies connected. Every signal wire is then destroyed and
    the detailed router routes the block again from the guides. Where it stops
    on a pin without an access point (DRT-1231), the route is run again with
    that net's wires destroyed too. ``ECO_ROUTE=no`` leaves out the detailed
    router, and only the touched nets lose their wires.
-6. The outputs are written.
 
-The second session, also under the router's lock, reads the ECO database,
+The routed database is then extracted with the updated rules, and the Vt step
+reads it with that extraction and writes ``$(FLOW_OUT)/eco/7_eco.odb`` with
+its DEF, netlist and functional SDC. It repeats step 4 with a 10 ps margin,
+and gives the driver of every pin within 5% of the 320 ps slew limit its SLVT
+twin, flops under the same hold check. A Vt twin has the footprint and pins of
+the cell it replaces, so no wire moves. Its figures are in
+``reports/eco_vt.txt``.
+
+The report step, also under the router's lock, reads the ECO database,
 extracts it with the updated rules into ``7_eco.spef``, times the four scenes
 again and runs the router's own check over the die. It fails on a banned
 instance, and after detailed routing on any signal net without wires. The
@@ -125,9 +145,10 @@ it:
 - resized: another master,
 - moved: the same master at another place.
 
-Macros, pins and the die and core outline must be identical. The ECO session
-reports the count and fails when the budget is exceeded or a banned instance
-remains, and ``scripts/eco_check.py`` counts again from the two databases.
+Macros, pins and the die and core outline must be identical. The repair
+step reports its count and fails when the budget is exceeded or a banned
+instance remains. ``scripts/eco_check.py`` counts again from the two
+databases, the Vt step's changes included.
 
 5 Make Targets
 ==============

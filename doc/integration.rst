@@ -186,6 +186,7 @@ File                Corner       Content
                                  and decaps, matching the SPEF
 ``qid_pg.v``        all          netlist with every cell and its supply pins, for LVS
 ``qid.sdc``         SS           ``func`` constraints as written from the final database
+``qid_shift.sdc``   SS           ``shift`` constraints as written from the final database
 ==================  ===========  =========================================================
 
 Each Liberty model is written from a copy of the ``func`` constraints without
@@ -195,8 +196,10 @@ The kit ships one set of extraction rules, so both SPEF files hold the same
 parasitics. The SRAMs have a typical Liberty view only, which serves both
 corners under a 10% derate, so every arc that passes an SRAM is an estimate.
 ``shift`` has no Liberty model, so shift timing at the chip level takes
-``qid.v`` and the SPEF with the block's ``shift`` constraints
-(``constraints/qid_shift.sdc``).
+``qid.v`` and the SPEF with ``qid_shift.sdc``. Both SDC files hold plain
+values only (clock latencies and port delays already resolved), and each is
+read back alone on the written netlist before it is kept, so they need none of
+the project's scripts.
 
 7 Power pins and grid
 =====================
@@ -328,14 +331,16 @@ The ECO replaces every banned instance and repairs timing, and beyond the
 replacements it may change at most 5% of the standard-cell instances (the
 specification's limit). The macros, ports, pin shapes, pin order and outline
 stay as in the closed database, and the ECO's sign-off holds them frozen
-against it. The reserved M7 tracks stay blocked, so the abstract of the closed
-database serves the ECO database. The netlist, parasitics and timing change. ``make eco``
-writes the ECO database with its netlist, SDC and GDS, and its report step
-extracts the SPEF with the updated rules. ``make views`` builds its views
-from the closed database only, so the chip times the ECO database from its
-netlist and SPEF with the kit's cell Liberty. ``make eco-check`` compares the
-ECO database with the closed one for macros, pins, outline, banned cells and
-the change count.
+against it. The reserved M7 tracks stay blocked, so the abstract of the ECO database
+equals that of the closed one in its pins and corridors. The netlist,
+parasitics and timing change. ``make eco`` writes the ECO database with its
+netlist, SDC and GDS, and its report step extracts the SPEF with the updated
+rules. ``make eco-views`` writes the same set of views as ``make views`` from
+the ECO database into ``eco/views``, with both SPEF files and both timing
+models taken from the updated extraction rules. ``make eco-check`` compares
+the ECO database with the closed one for macros, pins, outline, banned cells
+and the change count. The replacement of each banned cell is given in *qid
+Late Kit Update and ECO*, section 2.
 
 11 Hand-off files
 =================
@@ -354,13 +359,16 @@ File                               Content                                      
 ``qid_fast.lib``
 ``views/qid_slow.spef``,           parasitics of the routed block                  ``make views``
 ``qid_fast.spef``
-``views/qid.sdc``                  ``func`` constraints                            ``make views``
+``views/qid.sdc``,                 ``func`` and ``shift`` constraints              ``make views``
+``qid_shift.sdc``
 ``6_final.odb``                    closed routed database                          ``make flow-final``
 ``6_final.gds``                    GDS of the closed database                      ``make flow-gds``
 ``eco/7_eco.odb``, ``7_eco.gds``   ECO database and its GDS                        ``make eco``
 ``eco/7_eco.v``, ``7_eco.spef``,   ECO netlist, parasitics with the updated        ``make eco``
 ``7_eco.sdc``                      rules, and constraints
+``eco/views/*``                    the views above, of the ECO database            ``make eco-views``
 =================================  ==============================================  ===================
 
 ``make signoff`` builds every flow stage to GDS, the views and the update's
-headroom, then runs the whole sign-off and the project's own checks.
+headroom, then runs the whole sign-off and the project's own checks, then the
+ECO with its views, its checks and its whole sign-off.

@@ -38,15 +38,24 @@ $(FLOW_STAMPS)/eco_gds: $(FLOW_STAMPS)/eco flow-force
 # ECO on the routed database
 # -----------------------------------------------------------------------------
 
-# Replacement, repair, placement and routing in one session, which holds the
-# router's lock from start to end. A database written before a failed check
-# of the session is kept aside, so that make never takes it for done.
+# Replacement, slew, capacitance and hold repair, placement and routing in
+# one session, which holds the router's lock from start to end, then setup
+# by Vt on the routed database's own extraction. A database written before
+# a failed check of its session is kept aside, so that make never takes it
+# for done.
+ECO_ROUTED = $(ECO_OUT)/7_1_eco_route.odb
+
 $(ECO_DB): $(FLOW_STAMPS)/eco | $(ECO_INPUT) $(KIT_UPDATE)/banned_cells.txt
 	@mkdir -p $(ECO_OUT)/reports
 	$(FLOW_ENV) STAGE_INPUT=$(ECO_INPUT) RCX_RULES=$(KIT_UPDATE)/rcx_patterns.rules SPEF=$(ECO_OUT)/7_eco_closed.spef \
 	  $(OPENROAD) -log $(ECO_OUT)/7_0_extract.log flow/extract.tcl
-	$(ECO_ENV) STAGE_INPUT=$(ECO_INPUT) ECO_STEP=repair \
+	$(ECO_ENV) STAGE_INPUT=$(ECO_INPUT) ECO_STEP=repair ECO_DATABASE=$(ECO_ROUTED) SPEF=$(ECO_OUT)/7_eco_closed.spef \
 	  flock $(ROUTER_LOCK) $(OPENROAD) -log $(ECO_OUT)/7_1_eco.log flow/eco.tcl \
+	  || { mv -f $(ECO_ROUTED) $(ECO_OUT)/7_1_eco_route_failed.odb 2>/dev/null; exit 1; }
+	$(FLOW_ENV) STAGE_INPUT=$(ECO_ROUTED) RCX_RULES=$(KIT_UPDATE)/rcx_patterns.rules SPEF=$(ECO_OUT)/7_1_eco_route.spef \
+	  $(OPENROAD) -log $(ECO_OUT)/7_2_extract.log flow/extract.tcl
+	$(ECO_ENV) STAGE_INPUT=$(ECO_ROUTED) ECO_STEP=vt SPEF=$(ECO_OUT)/7_1_eco_route.spef \
+	  $(OPENROAD) -log $(ECO_OUT)/7_3_eco_vt.log flow/eco.tcl \
 	  || { mv -f $@ $(ECO_OUT)/7_eco_failed.odb 2>/dev/null; exit 1; }
 
 # Extraction with the updated rules, timing of both modes at both corners
@@ -54,7 +63,7 @@ $(ECO_DB): $(FLOW_STAMPS)/eco | $(ECO_INPUT) $(KIT_UPDATE)/banned_cells.txt
 # router and so holds its lock too
 $(ECO_OUT)/reports/eco_timing.txt: $(FLOW_STAMPS)/eco | $(ECO_DB)
 	$(ECO_ENV) STAGE_INPUT=$(ECO_DB) ECO_STEP=report \
-	  flock $(ROUTER_LOCK) $(OPENROAD) -log $(ECO_OUT)/7_2_eco_report.log flow/eco.tcl \
+	  flock $(ROUTER_LOCK) $(OPENROAD) -log $(ECO_OUT)/7_4_eco_report.log flow/eco.tcl \
 	  || { mv -f $@ $(ECO_OUT)/reports/eco_timing_failed.txt 2>/dev/null; exit 1; }
 
 # The recipe of the final GDS, with the ECO's DEF and its own layer file

@@ -7,8 +7,9 @@ source flow/corner_reports.tcl
 source flow/route_cleanup.tcl
 set_thread_count $threads
 
-# ECO_STEP=repair takes the closed database to the ECO database, and
-# ECO_STEP=report extracts and times the ECO database in a fresh session
+# ECO_STEP=repair takes the closed database to the routed ECO database,
+# ECO_STEP=vt repairs setup on that database's extraction by Vt, and
+# ECO_STEP=report extracts and times the result in a fresh session
 set eco_step     $::env(ECO_STEP)
 set stage_input  $::env(STAGE_INPUT)
 set eco_database $::env(ECO_DATABASE)
@@ -17,8 +18,8 @@ set eco_name     [file rootname $eco_database]
 set eco_reports  $eco_out/reports
 set kit_update   $flow_out/kit_update
 set eco_route    [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "yes"}]
-if {$eco_step ni {repair report}} {
-  error "eco: ECO_STEP must be repair or report"
+if {$eco_step ni {repair vt report}} {
+  error "eco: ECO_STEP must be repair, vt or report"
 }
 file mkdir $eco_reports
 
@@ -74,15 +75,15 @@ foreach cell $dont_use {
 # Scenes: both modes at both corners on the updated extraction
 # -----------------------------------------------------------------------------
 
-# The repair step keeps the wires of every net it does not touch, and
-# extraction drops the router's patches from the wires it reads, so that
-# step reads the closed database's extraction with the updated rules from a
-# session of its own (flow/extract.tcl, run by make). The report step, which
-# writes no database, extracts here.
-if {$eco_step eq "repair"} {
-  set spef ${eco_name}_closed.spef
+# The repair and Vt steps keep wires, and extraction drops the router's
+# patches from the wires it reads, so those steps read an extraction with
+# the updated rules from a session of its own (flow/extract.tcl, run by
+# make): the closed database's for the repair, the routed ECO database's
+# for the Vt step. The report step, which writes no database, extracts here.
+if {$eco_step in {repair vt}} {
+  set spef $::env(SPEF)
   if {![file exists $spef]} {
-    error "eco: no extraction of the closed database at $spef"
+    error "eco: no extraction at $spef"
   }
 } else {
   set spef $eco_name.spef
@@ -123,13 +124,27 @@ set_mode func
 source $kit_update/setRC.tcl
 set_wire_rc -clock -layer M5
 
-# Worst and total slack of every scene, and the slew and capacitance misses
+# Worst and total slack of every scene, and the slew and capacitance misses.
+# corner_slack gives the first path group's slack when no path fails, so the
+# worst path of every group is taken then.
+proc scene_slack {scene side} {
+  lassign [corner_slack $scene $side] worst total failing
+  if {!$failing} {
+    set worst 1e30
+    foreach path_end [find_timing_paths -path_delay $side -scenes $scene \
+                        -group_path_count 1 -endpoint_path_count 1] {
+      set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
+  }
+  return [list $worst $total $failing]
+}
+
 proc scene_figures {} {
   global scenes
   set figures [dict create]
   foreach scene $scenes {
-    dict set figures $scene setup [corner_slack $scene max]
-    dict set figures $scene hold  [corner_slack $scene min]
+    dict set figures $scene setup [scene_slack $scene max]
+    dict set figures $scene hold  [scene_slack $scene min]
   }
   dict set figures electrical [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   return $figures
@@ -236,6 +251,186 @@ if {$eco_step eq "report"} {
 }
 
 # -----------------------------------------------------------------------------
+# Setup by SLVT
+# -----------------------------------------------------------------------------
+
+# Every logic cell of a path short of the margin at SS takes its SLVT twin,
+# which has the footprint and pins of the cell it replaces, so no wire moves.
+# Where the logic of a path is all SLVT already, the flops at its ends take
+# SLVT too, each kept only if hold at FF in both modes stays above its
+# margin.
+proc slvt_twin {cell} {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $cell -> stem]} {
+    return ${stem}SL
+  }
+  return ""
+}
+
+proc drives_clock {inst} {
+  global block
+  set output [[$block findInst [get_full_name $inst]] getFirstOutput]
+  expr {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"}
+}
+
+proc flop_hold_slack {inst} {
+  set hold 1e30
+  foreach scene {func_fast shift_fast} {
+    foreach side {-from -to} {
+      set worst [lindex [find_timing_paths -path_delay min -scenes $scene $side $inst] 0]
+      if {[llength $worst]} {
+        set hold [expr {min($hold, [get_property $worst slack])}]
+      }
+    }
+  }
+  return $hold
+}
+
+proc swap {inst cell} {
+  replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+}
+
+# Cells are named first and swapped afterwards, since a swap rebuilds the
+# timing vertices that the path objects point to
+set flops_kept [dict create]
+proc setup_by_slvt {setup_margin hold_margin} {
+  global flops_kept
+  set logic_swapped 0
+  set flops_swapped 0
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    set paths [find_timing_paths -path_delay max -scenes func_slow -group_path_count 5000 \
+                 -endpoint_path_count 1 -slack_max $setup_margin -sort_by_slack]
+    if {![llength $paths]} {
+      break
+    }
+    set worst [get_property [lindex $paths 0] slack]
+    set logic [dict create]
+    set flops [dict create]
+    foreach path_end $paths {
+      set points [get_property $path_end points]
+      set ends   [list [lindex $points 0] [lindex $points end]]
+      foreach point $points {
+        set inst [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$inst eq ""} {
+          continue
+        }
+        set cell [get_property $inst ref_name]
+        set twin [slvt_twin $cell]
+        set name [get_full_name $inst]
+        if {$twin eq ""} {
+          continue
+        }
+        if {[regexp {^(DFF|SDF)} $cell]} {
+          if {$point in $ends && ![dict exists $flops_kept $name]} {
+            dict set flops $name [list $inst $cell $twin]
+          }
+        } elseif {![regexp {^(ICG|DHL|DLL)} $cell] && ![drives_clock $inst]} {
+          dict set logic $name [list $inst $twin]
+        }
+      }
+    }
+    dict for {name entry} $logic {
+      swap {*}$entry
+    }
+    set pass_flops 0
+    if {![dict size $logic]} {
+      dict for {name entry} $flops {
+        lassign $entry inst cell twin
+        swap $inst $twin
+        set hold [flop_hold_slack $inst]
+        if {$hold < $hold_margin} {
+          swap $inst $cell
+          dict set flops_kept $name 1
+          puts [format "eco: %s kept at %s, hold %.1f ps as SLVT" $name $cell $hold]
+        } else {
+          incr pass_flops
+        }
+      }
+    }
+    incr logic_swapped [dict size $logic]
+    incr flops_swapped $pass_flops
+    puts [format "eco: Vt pass %d, %d paths under %.1f ps (worst %.1f ps), %d logic cells and %d flops to SLVT" \
+            $pass [llength $paths] $setup_margin $worst [dict size $logic] $pass_flops]
+    if {![dict size $logic] && !$pass_flops} {
+      break
+    }
+  }
+  return [list $logic_swapped $flops_swapped]
+}
+
+# -----------------------------------------------------------------------------
+# Vt step: setup on the routed ECO database's own extraction
+# -----------------------------------------------------------------------------
+
+# Setup by SLVT with a small margin, then the drivers of pins within 5% of
+# the slew limit take SLVT. No cell is added here, since that would need
+# routing again.
+if {$eco_step eq "vt"} {
+  set slew_limit 320e-12
+  lassign [setup_by_slvt 10.0 3.0] logic_swapped flops_swapped
+
+  set_mode func
+  set_max_transition [sta::time_sta_ui [expr {0.95 * $slew_limit}]] [current_design]
+  sta::with_output_to_variable slew_text {report_check_types -max_slew -violators}
+  set_max_transition [sta::time_sta_ui $slew_limit] [current_design]
+  set slew_drivers [dict create]
+  foreach line [split $slew_text \n] {
+    if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq "" || [$pin net] eq "NULL"} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [$pin net] -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      if {![drives_clock $inst]} {
+        dict set slew_drivers [get_full_name $inst] $inst
+      }
+    }
+  }
+  set slew_swapped 0
+  dict for {name inst} $slew_drivers {
+    set cell [get_property $inst ref_name]
+    set twin [slvt_twin $cell]
+    if {$twin eq "" || [dict exists $flops_kept $name]} {
+      continue
+    }
+    swap $inst $twin
+    if {[regexp {^(DFF|SDF)} $cell] && [flop_hold_slack $inst] < 3.0} {
+      swap $inst $cell
+      continue
+    }
+    incr slew_swapped
+  }
+
+  dict set figures vt [scene_figures]
+  write_def     $eco_name.def
+  write_verilog $eco_name.v
+  write_sdc -no_timestamp $eco_name.sdc
+  write_db      $eco_database
+
+  set report [open $eco_reports/eco_vt.txt w]
+  puts $report "routed ECO database $stage_input"
+  puts $report "ECO database        $eco_database"
+  puts $report ""
+  write_heading $report
+  write_figures $report "routed" [dict get $figures extracted]
+  write_figures $report "after Vt" [dict get $figures vt]
+  puts $report "(ps, on the extraction of the routed ECO database with the updated rules)"
+  puts $report ""
+  puts $report "logic cells to SLVT         $logic_swapped"
+  puts $report "flops to SLVT               $flops_swapped"
+  puts $report "flops kept for hold         [dict size $flops_kept]"
+  puts $report "slew drivers over [expr {int(0.95 * $slew_limit * 1e12)}] ps    [dict size $slew_drivers], $slew_swapped to SLVT"
+  close $report
+
+  set report [open $eco_reports/eco_vt.txt]
+  puts [read $report]
+  close $report
+  exit
+}
+
+# -----------------------------------------------------------------------------
 # State of the closed database
 # -----------------------------------------------------------------------------
 
@@ -285,7 +480,6 @@ set same_pins {
   XNOR2xp5     XNOR2x2
   CKINVDCx5p33 CKINVDCx8
   CKINVDCx6p67 CKINVDCx10
-  MAJIxp5      MAJx2
 }
 
 # A new cell of a replacement, named after the banned instance and placed at
@@ -347,24 +541,49 @@ foreach inst [$block getInsts] {
   }
 }
 
+# An XOR or XNOR on a path within 25 ps of failing takes the x1 cell, which
+# is about 10 ps faster than x2 at the loads these cells drive, for 0.5 fF
+# more on each input. The slack is read on the closed database's updated
+# extraction, before any cell changes.
+set fast_margin 25.0
+set fast_cells  {XOR2xp5 XOR2x1 XNOR2xp5 XNOR2x1}
+set fast_xor    [dict create]
+foreach inst $targets {
+  regexp {^(\w+)_ASAP7_75t_} [[$inst getMaster] getName] -> base
+  if {[dict exists $fast_cells $base]} {
+    set pin [get_pins [string map {[ {\[} ] {\]}} [$inst getName]]/Y]
+    if {[get_property $pin slack_max] < $fast_margin} {
+      dict set fast_xor [$inst getName] 1
+    }
+  }
+}
+puts "eco: [dict size $fast_xor] XOR and XNOR cells within $fast_margin ps of failing take the x1 cell"
+
 foreach inst $targets {
   regexp {^(\w+)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> base vt
 
   if {[dict exists $same_pins $base]} {
-    $inst swapMaster [$db findMaster [dict get $same_pins $base]_ASAP7_75t_$vt]
+    set replacement [dict get $same_pins $base]
+    if {[dict exists $fast_xor [$inst getName]]} {
+      set replacement [dict get $fast_cells $base]
+    }
+    $inst swapMaster [$db findMaster ${replacement}_ASAP7_75t_$vt]
   }
 
   switch $base {
     MAJIxp5 {
-      # MAJx2 is the non-inverting majority, so an inverter restores the
-      # output's sense
-      set output [pin_net $inst Y]
-      set inner  [add_net $inst carry]
-      [$inst findITerm Y] disconnect
-      connect $inst Y $inner
-      set inverter [add_cell $inst inverter INVx1 $vt]
-      connect $inverter A $inner
-      connect $inverter Y $output
+      # AOI222 with each input on two pins is the inverting majority in one
+      # stage. MAJx2 and an inverter cost about 15 ps more a carry stage at
+      # SS, which the adders of SHA-256 and packet-number decoding could not
+      # take.
+      lassign [list [pin_net $inst A] [pin_net $inst B] [pin_net $inst C] [pin_net $inst Y]] a b c carry
+      if {$carry ne "NULL"} {
+        set gate [add_cell $inst aoi AOI222xp33 $vt]
+        foreach {pin net} [list A1 $a C2 $a A2 $b B1 $b B2 $c C1 $c Y $carry] {
+          connect $gate $pin $net
+        }
+      }
+      odb::dbInst_destroy $inst
     }
     HAxp5 {
       lassign [list [pin_net $inst A] [pin_net $inst B] [pin_net $inst CON] [pin_net $inst SN]] a b carry sum
@@ -424,6 +643,11 @@ if {[dict size $banned_left]} {
 set legal_replacement [legalise $before]
 dict set figures replaced [scene_figures]
 
+# The paths that the replacement slowed take SLVT here, on the extraction,
+# with margin for the routing that follows. The Vt step after routing takes
+# up what is still short.
+lassign [setup_by_slvt 20.0 3.0] early_logic early_flops
+
 set placed [dict create]
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -447,10 +671,11 @@ proc design_is_routed {} {
 }
 
 # Margins stay at zero and buffering is capped, so that the repair spends
-# little of the change budget. Cloning is left out, since a clone is a new
-# cell that a resize can usually replace.
+# little of the change budget. Setup is repaired after routing, in the Vt
+# step. In a trial on the R14 database the setup repair here read the worst
+# path (SHA-256 round) at -29 ps on its estimates against -4.8 ps on the
+# extraction, and ended at -62 ps.
 repair_design -slew_margin 0 -cap_margin 0
-repair_timing -setup -repair_tns 100 -skip_gate_cloning -max_buffer_percent 1
 repair_timing -hold -hold_margin 5 -max_buffer_percent 1
 
 rename design_is_routed {}
@@ -630,6 +855,7 @@ dict for {kind count} $changes {
 puts $report [format "  %-8s %8d  (%.2f%% of %d, budget %d)" total $changed \
   [expr {100.0 * $changed / max($cells_closed, 1)}] $cells_closed $budget]
 puts $report "nets rewired     [llength $touched]"
+puts $report "SLVT before the repair: $early_logic logic cells, $early_flops flops"
 foreach {label locked} [list replacement $legal_replacement repair $legal_repair] {
   puts $report [format "legalisation     %-12s %s" $label [expr {$locked ? "other cells locked" : "every cell free"}]]
 }
