@@ -143,6 +143,15 @@ derate, so every figure here is an estimate.
      - 0
      - 133,615
      - 15,561
+   * - :doc:`r15_signoff_pass_and_eco`
+     - whole sign-off run of the R14 database, SIGNOFF PASS
+     - +32.1
+     - 0
+     - 5.3 (FF)
+     - 0
+     - 0
+     - 133,615
+     - 15,561
 
 
 The bench, mutant and model runs that decided the RTL are recorded in

@@ -16,75 +16,68 @@ The picture shows the final database of R14 (flow scripts of commit
 
 ## Status
 
-The design is **not signed off**. The last whole `signoff run
-signoff/qid.toml --record` ran on the R14 final database, which make built
-from the repair on the routed database onwards with the flow scripts of
-commit `7302fbb` (run at commit `38268fe`, `runs/signoff.csv`,
-[R14](runs/r14_slew_risk_and_strap_ends.rst)). It gave `SIGNOFF FAIL`, and
-every class that failed (slack, electrical, drc, routing) failed only on
-its own pending row, which nothing failed under any more. Those rows are
-removed, so `signoff/pending` holds only the ECO's row, but no whole run has
-yet passed without them. The late kit update by ECO has not run on this
-database.
+The closed database is **signed off**: the whole `signoff run
+signoff/qid.toml --record` gave `SIGNOFF PASS` (28 checks passed, the rest
+not applicable) on the R14 final database, which make built from the repair
+on the routed database onwards with the flow scripts of commit `7302fbb`
+(run R15 at commit `68fc4f2`, [R15](runs/r15_signoff_pass_and_eco.rst)).
+`make signoff` has not run in one piece, and the late kit update's ECO
+database has not yet been signed off, so release 1.0 is not made.
 
-| Class | R07 miss | R13 whole run (scripts of `60a3c6d`) | R14 whole run (scripts of `7302fbb`) |
+| Class | R07 miss | R13 whole run (scripts of `60a3c6d`) | R14 and R15 whole runs (scripts of `7302fbb`) |
 |---|---|---|---|
 | rtl, equiv, gatesim | 18 RTL registers without a partner | pass (gatesim 24 of 24) | pass (gatesim 24 of 24, on the final netlist too) |
 | ir (2.5% per rail) | 11.9% VDD, 7.1% VSS | pass: 1.780% VDD, 1.579% VSS | pass: 1.779% VDD, 1.579% VSS, both at the 64x28 macro |
-| slack | setup -22.0 ps, hold -17.1 ps | setup -3.4 ps on 1 endpoint at SS; hold +5.5 ps at FF | setup +32.1 ps at SS, hold +5.3 ps at FF, both modes; only the stale pending row failed |
-| electrical | 53 slews over 320 ps at SS | 35 pins over at SS and FF, 27 at TT | 0 pins over (worst 301.6 ps at SS), no capacitance miss; only the stale row failed |
-| drc | pass | 28 markers of V7.M7.EN.1 | 0 judged markers in the 166 of 828 windows the deck samples; only the stale row failed |
+| slack | setup -22.0 ps, hold -17.1 ps | setup -3.4 ps on 1 endpoint at SS; hold +5.5 ps at FF | pass: setup +32.1 ps at SS, hold +5.3 ps at FF, both modes (R14 failed only on the stale pending row) |
+| electrical | 53 slews over 320 ps at SS | 35 pins over at SS and FF, 27 at TT | pass: 0 pins over (worst 301.6 ps at SS), no capacitance miss |
+| drc | pass | 28 markers of V7.M7.EN.1 | pass: 0 judged markers in the 166 of 828 windows the deck samples |
 | clocks | skew 137 ps, port skew 49.7 ps | pass | pass: port-register skew 25.9 ps against 47.1 ps at SS, clock slew 32.9 ps at TT |
-| routing | 2 M1 spacing markers | 2 M1 spacing markers | 0 violations, no open, no short; only the stale row failed |
+| routing | 2 M1 spacing markers | 2 M1 spacing markers | pass: 0 violations, no open, no short |
 
-Passed in the R14 whole run besides: lock, design, size, structure, bench
+Passed in the R15 whole run besides: lock, design, size, structure, bench
 (16 of 16), coverage, crossings, mutants, placement, grid, macros, lvs,
 power (183.4 mW), parasitics, corners, sdc, constrained, exceptions and
-goals; antenna has nothing to judge (the kit has no antenna rules). The run
-took 146 minutes at ten jobs, its largest process 16.5 GB.
+goals; antenna has nothing to judge (the kit has no antenna rules). The R15
+run took 152 minutes at eight jobs (R14: 146 minutes at ten jobs, its
+largest process 16.5 GB), and its figures equal R14's in `runs/signoff.csv`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput with keys held | 12 cycles per 32 payload bytes at most | 11.49 | bench `workload` (R14 whole run) |
-| Key latency of a new connection | 2,000 cycles at most | 1,915 (upper bound, over APB) | bench `key_latency` (R14 whole run) |
+| Throughput with keys held | 12 cycles per 32 payload bytes at most | 11.49 | bench `workload` (R15 whole run, `68fc4f2`) |
+| Key latency of a new connection | 2,000 cycles at most | 1,915 (upper bound, over APB) | bench `key_latency` (R15 whole run) |
 | Standard cells | about 52,000 | 111,805 synthesized (commit `f87aa4b`), 133,615 in the R14 final database | [R01](runs/r01_synthesis.rst), [R14](runs/r14_slew_risk_and_strap_ends.rst) |
-| Setup at SS, 0.941 ns, 5% OCV, 28 ps uncertainty | WNS 0 | +32.1 ps (R14 whole run, `7302fbb`) | [R14](runs/r14_slew_risk_and_strap_ends.rst) |
+| Setup at SS, 0.941 ns, 5% OCV, 28 ps uncertainty | WNS 0 | +32.1 ps (R15 whole run of the database of `7302fbb`) | [R15](runs/r15_signoff_pass_and_eco.rst) |
 | Setup at SS under the update's capacitance | WNS 0 (closure aim) | +11.0 ps (-21.1 ps from the kit's), `make eco-headroom` at `6be4725` on the R14 database | [R14](runs/r14_slew_risk_and_strap_ends.rst) |
-| Hold at FF, 8 ps uncertainty | WNS 0 | +5.3 ps (R14 whole run) | [R14](runs/r14_slew_risk_and_strap_ends.rst) |
-| Slew, capacitance | 320 ps, Liberty limits | 0 pins over, every corner and mode (R14 whole run) | sign-off `electrical` |
+| Hold at FF, 8 ps uncertainty | WNS 0 | +5.3 ps (R15 whole run) | [R15](runs/r15_signoff_pass_and_eco.rst) |
+| Slew, capacitance | 320 ps, Liberty limits | 0 pins over, every corner and mode (R15 whole run) | sign-off `electrical` |
 | Utilization at the floorplan | 50% | 49.9% (cells and macros over the core), 53.0% final | `make check-targets` (R14) |
 | Aspect ratio | 1.6 : 1 | 1.600 (core 347.4 x 217.1 um) | sign-off goal `core_aspect` |
 | SLVT share | 28% of cells at most | 3.3% (4,371 of 133,615) | `make check-targets` (R14) |
 | Signals on M2 to M7, one M7 track in three free | reserved tracks free | 1,832 of 1,832 free (R14) | `make check-targets` |
-| Static IR drop | 2.5% per rail | 1.779% VDD, 1.579% VSS (R14 whole run) | sign-off `ir` |
-| DRC, LVS | clean | LVS pass; DRC no judged marker (R14 whole run) | sign-off `drc`, `lvs` |
+| Static IR drop | 2.5% per rail | 1.779% VDD, 1.579% VSS (R15 whole run) | sign-off `ir` |
+| DRC, LVS | clean | LVS pass; DRC no judged marker (R15 whole run) | sign-off `drc`, `lvs` |
 | Scan | 16 chains, shift at 100 MHz | 16 chains shift on the R14 final netlist | `make check-scan` |
 | Late kit update | no banned cell, at most 5% changed | R14 database: 8,513 banned instances (6.37% of cells), not yet replaced; on the R07 database the ECO replaced 8,065 with 396 further changes (0.30%), touched nets not routed in detail | `make eco-headroom`, `make eco ECO_ROUTE=no`, [doc/eco.rst](doc/eco.rst) |
 
 Closed: the RTL (frozen), the testbench with twelve runs, mutants and
 coverage, the protocol and reference models, constraints for `func` and
 `shift`, the flow to GDS as the project's own stages, scan, routing on M2 to
-M7 with the M7 reservation kept, the synthesis that keeps every RTL
-register, and, in the R14 whole run, every sign-off class on the final
-database apart from the four stale pending rows; the own checks
-(`make checks xcheck`, `make checks-selftest`) pass on it, and the hand-off
-views of the closed database were built (`make views`).
+M7 with the M7 reservation kept, and the sign-off of the closed database
+(R15, `SIGNOFF PASS`). The own checks (`make checks xcheck`, `make
+checks-selftest`) passed on that database at R14, the hand-off views of the
+closed database were built (`make views`), and the update's capacitance
+check passed on it (`make kit-update-check`, R15).
 
-Open: a whole sign-off run without the stale rows, which is the next run;
-`make signoff` in one piece, which has never run, since the flow from
-synthesis (global routing with its repair alone took about 120 minutes at R12) and the sign-off
-run together take longer than one working session; the register skew of
-66.5 ps at SS in the flow's clock report, over the 50 ps aimed at; the
+Open: `make signoff` in one piece, which has never run, since the flow from
+synthesis (global routing with its repair alone took about 120 minutes at
+R12) and the two sign-off runs together take longer than one working
+session; the sign-off of the ECO database (`eco_route` in
+`signoff/pending`); the register skew of 66.5 ps at SS in the flow's clock
+report and the sign-off's `clock_skew_ns`, over the 50 ps aimed at; the
 flow's stage reports, which give the first path group's slack, not the
-worst, when no path fails (`flow/corner_reports.tcl`; the headroom report
-no longer depends on it); the cell count, twice the planned figure
-([R01](runs/r01_synthesis.rst)). The late kit update by ECO (`make eco`,
-`signoff/qid_eco.toml`, `make eco-check`) ran on the R07 database without
-detailed routing and has not run on a closure database; its routing reads
-an extraction made in a session of its own and routes the whole block from
-the guides, untried in that form (`eco_route` in `signoff/pending`), so
-`make signoff` runs it with `ECO_ROUTE=no` and its sign-off cannot pass.
-The ECO's hand-off views and release 1.0 are not done.
+worst, when no path fails (`flow/corner_reports.tcl`; the headroom and ECO
+reports no longer depend on it); the cell count, twice the planned figure
+([R01](runs/r01_synthesis.rst)); release 1.0.
 
 ## RTL freeze
 
