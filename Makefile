@@ -78,10 +78,7 @@ ci: lint model-test xcheck mutants flow-place-global flow-check early
 # Every stage to GDS, the hand-off views and the update's headroom, then the
 # whole sign-off and the own checks of the closed database, then the late
 # kit update by ECO, its views and checks, and its whole sign-off. Each part
-# runs even when one before it fails, and the target fails if any did. The
-# ECO runs without its detailed routing, which has not yet been run in its
-# present form (signoff/pending, eco_route), so its sign-off fails on
-# unrouted nets.
+# runs even when one before it fails, and the target fails if any did.
 SIGNOFF_BUILD = flow-final flow-gds flow-route-image views eco-headroom
 
 signoff:
@@ -89,7 +86,7 @@ signoff:
 	status=0; \
 	signoff run signoff/qid.toml -D flow_out=$(FLOW_OUT) -j $(THREADS) --record --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) -k checks xcheck || status=1; \
-	$(MAKE) -k eco eco-views eco-check ECO_ROUTE=no || status=1; \
+	$(MAKE) -k eco eco-views eco-check || status=1; \
 	signoff run signoff/qid_eco.toml -D flow_out=$(FLOW_OUT) -j $(THREADS) --record --out $(BUILD)/signoff/eco || status=1; \
 	exit $$status
 
