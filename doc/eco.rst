@@ -196,7 +196,7 @@ count, the macro places and the change budget are held by ``make eco-check``.
 The stage was tried on the routed database of the second flow build
 (``build/flow2/6_final.odb``, routed without the repair stage) with four
 threads, the figures below coming from the scripts of this document and the
-routing attempts from earlier forms of step 5. That database is not the
+routing attempts from earlier forms of step 6. That database is not the
 closed one, and the figures only show what the ECO does to a database of
 this design.
 
@@ -304,7 +304,7 @@ end of the incremental global route leaves on every net: the repair stage
 of the closure flow, run on the rebuild's routed database with the
 untouched wires kept, went through track
 assignment for the whole block and counted two million violations in the
-first pass before it crashed. Step 5 therefore runs no ``pin_access``, keeps
+first pass before it crashed. Step 6 therefore runs no ``pin_access``, keeps
 no wire and routes the whole block from the guides, as the closure flow's
 repair stage did at R12 in 73 minutes. At R13 a third cause was found: the
 sessions that kept wires had extracted the database first, and extraction
@@ -312,8 +312,7 @@ drops the router's patches from the wires it reads, so step 1 now reads an
 extraction made in a session of its own. Routing only the touched nets and
 the nets around them, with the other nets' guides cleared, was then tried
 in the closure flow (R13) and stopped three times on the same pin without
-access, so step 5 keeps the whole-block route. The stage has not yet been
-run in this form.
+access, so step 6 keeps the whole-block route.
 
 Without detailed routing the ECO took 31 minutes from the closed database to
 the GDS (21 minutes for the first session), with a peak of 9.4 GB.
@@ -322,3 +321,29 @@ the GDS (21 minutes for the first session), with a peak of 9.4 GB.
 ``frozen`` check of ``signoff/qid_eco.toml`` passed its four items (ports,
 pins, pin order, outline) on an ECO database of the same trial; no other
 sign-off check was run.
+
+8 Run on the Closed Database
+============================
+
+The stage ran in its routed form on the closed database at R15 (run record
+*R15 Sign-off of the Closed Database and ECO*), with the results in the
+following table. Timing is the ECO's own report on the updated extraction.
+
+==================================  ==========================================
+Figure                              Result
+==================================  ==========================================
+Banned instances                    8,513 replaced, 0 left
+Changes beyond replacement          377 (0.28%): 18 added, 359 resized
+Router violations after routing     0
+Setup, func, SS                     -14.2 ps on one endpoint (-27.8 ps on 16
+                                    before the Vt step)
+Hold, FF, both modes                +4.0 ps
+Run time, peak memory               96 minutes, 31.8 GB (14 threads)
+==================================  ==========================================
+
+The path left short is the lane 0 packet-number chain, whose cells and
+flops are all SLVT, so the Vt step cannot buy it. Before routing, on the
+closed database's wires, no path read below +10.4 ps, and the route of the
+whole block from the guides cost that path at least 25 ps. Routing only the
+touched nets, which keeps the closed database's wires elsewhere, is the
+change that this result points to; it is not yet done.

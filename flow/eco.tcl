@@ -86,6 +86,18 @@ if {$eco_step in {repair vt}} {
     error "eco: no extraction at $spef"
   }
 } else {
+  # The router's check of the wiring comes first, since extraction drops
+  # the router's patches from the wires it reads: checked after extraction,
+  # the routed ECO database of R15 read 80,020 markers, against 668 in a
+  # session of its own.
+  source $eco_reports/eco_repair.tcl
+  set markers "not checked (no detailed routing)"
+  if {$routed eq "yes"} {
+    drt::check_drc -output_file $eco_reports/eco_drc_check.rpt
+    set file [open $eco_reports/eco_drc_check.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+  }
   set spef $eco_name.spef
   extract_parasitics -ext_model_file $kit_update/rcx_patterns.rules
   write_spef $spef
@@ -194,25 +206,13 @@ if {$eco_step eq "report"} {
   }
   report_check_types -max_slew -max_capacitance -violators > $eco_reports/eco_electrical.rpt
 
-  # Figures of the repair step, for the comparison
-  source $eco_reports/eco_repair.tcl
-
-  # Signal nets left without wires, and the router's own check of the
-  # restored and new wiring together
+  # Signal nets left without wires
   set open_nets 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
       incr open_nets
     }
   }
-  set markers "not checked (no detailed routing)"
-  if {$routed eq "yes"} {
-    drt::check_drc -output_file $eco_reports/eco_drc_check.rpt
-    set file [open $eco_reports/eco_drc_check.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $file]]
-    close $file
-  }
-
   set report [open $eco_reports/eco_timing.txt w]
   puts $report "closed database  $closed_database"
   puts $report "ECO database     $stage_input"

@@ -81,3 +81,132 @@ Not run on R15: ``make signoff`` in one piece. The flow from synthesis and
 the sign-off run together take longer than one working session, so the
 flow was built in parts by make over earlier sessions and the sign-off run
 was started by hand with the command that ``make signoff`` uses.
+
+Late kit update by ECO
+----------------------
+
+The first ECO run in its routed form (``make eco`` with the scripts of
+``68fc4f2``) started from a replacement that mapped each MAJIxp5 to MAJx2
+and an inverter. In the repair session the replacement alone took
+setup at SS on the updated extraction from +11.0 ps to -19.4 ps, and the
+setup repair on placement estimates then read -32.5 ps and ended at
+-23.8 ps, so the run was stopped before routing. The worst path was the
+SHA-256 round (``e_sum[2]`` to ``e[31]``), whose carry chain passes three
+replaced majority gates:
+
+.. code-block:: text
+
+   _181884_/Y (MAJx2_ASAP7_75t_SL)                        26.6 ps
+   _181884__replace_inverter/Y (INVx1_ASAP7_75t_SL)        8.8 ps
+   ...
+   slack (VIOLATED)                                      -19.4 ps
+
+Trials of the repair session on the same database, each stopped after the
+repair, led to the form that ran (commit ``c20cf58``):
+
+.. list-table:: Repair session trials, setup WNS at SS in func
+   :header-rows: 1
+
+   * - Change
+     - After replacement
+     - After repair
+   * - MAJIxp5 to MAJx2 and INVx1 (first form)
+     - -19.4 ps (6 endpoints)
+     - -23.8 ps on estimates
+   * - MAJIxp5 to AOI222xp33
+     - -11.0 ps
+     - stopped on GRT-0703 in the setup repair
+   * - and XOR or XNOR within 25 ps of failing to x1 (13 cells)
+     - -4.8 ps (4 endpoints)
+     - -62.4 ps on estimates, buffer removal left out
+   * - and SLVT on the extraction before the repair, no setup repair
+     - -4.8 ps, +10.4 ps after SLVT
+     - -4.0 ps on estimates (2 endpoints)
+
+The setup repair works against the design here: every net that it changes
+leaves the extraction for the placement estimate, and the worst path read
+29 ps worse on the estimates than on the extraction before any move. Setup
+is therefore bought by SLVT only, before routing on the closed database's
+extraction (20 ps margin) and after routing on the routed database's own
+extraction (10 ps margin, the new Vt step), and only slew, capacitance and
+hold are repaired on estimates.
+
+``make eco`` (scripts of ``c20cf58``) then ran in 96 minutes at fourteen
+threads: the repair session 75 (detailed routing 61 minutes, peak 31.8 GB),
+the routed database's extraction 2, the Vt step 6, the report step 12 and
+the GDS 1. Its steps gave the following results.
+
+- Replacement: all 8,513 banned instances (2,463 XOR2xp5, 5,839 XNOR2xp5,
+  184 MAJIxp5, 27 clock inverters); 13 XOR and XNOR cells took x1.
+- SLVT before the repair: 318 logic cells and 11 flops; two flops kept at
+  RVT for hold (lane 0 ``number_work[29]`` at -10.2 ps and ``number_work[2]``
+  at -2.9 ps as SLVT).
+- Repair: 17 buffers for slew, 1 hold buffer; 19,359 nets with new guides;
+  detailed routing of the whole block from the guides ended with 0
+  violations.
+- Vt step: setup at SS -27.8 ps on 16 endpoints on the routed extraction,
+  -14.2 ps on one endpoint after 32 logic cells and 20 flops took SLVT
+  (three flops kept for hold). No pin lay within 5% of the slew limit.
+
+.. list-table:: ECO database, flow timing on the updated extraction (ps)
+   :header-rows: 1
+
+   * - State
+     - setup func SS
+     - hold func FF
+     - setup shift SS
+     - hold shift FF
+   * - closed database
+     - +11.0
+     - +3.5
+     - +623.3
+     - +3.5
+   * - replaced, SLVT, repaired (before routing)
+     - -4.0 (estimates)
+     - +5.5
+     - +623.3
+     - +5.5
+   * - routed
+     - -27.8 (16 endpoints)
+     - +4.8
+     - +623.7
+     - +4.8
+   * - after the Vt step (ECO database)
+     - -14.2 (1 endpoint)
+     - +4.0
+     - +623.7
+     - +4.0
+
+The endpoint left short is the lane 0 packet-number chain
+(``number_length[1]`` to ``number_work[31]``), whose 26 cells and both flops
+are SLVT already, with two AOI222xp33 replacements on it. On the closed
+database's wires no path read below +10.4 ps after the SLVT swap, so the
+route of the whole block from the guides cost this path at least 25 ps, and
+SLVT has nothing left to give on it.
+
+``make eco-check`` passed: die, core, the 18 macros and the 479 pins equal
+the closed database's, no banned instance is left, and 377 standard cells
+(0.28%, 18 added and 359 resized) changed beyond the replacement, against a
+budget of 6,680. ``make eco-check-selftest`` passed (the broken copy failed
+on its macro, pin, banned cell and budget). ``make eco-views`` wrote the
+ECO database's views.
+
+The report step ran the router's check after the extraction and read 80,020
+markers (10,000 or more in each of eight classes, the check's cap). The same
+check in a session of its own found 668 (414 end-of-line keep-out, 97 metal
+spacing, 76 corner spacing, 58 end-of-line spacing, 23 minimum width, most
+on M3). The same check on the signed-off closed database, in a session of its own,
+found 607 of the same classes, so these markers are the router check's
+reading of a routed database that sign-off's routing check judges clean.
+Extraction drops the router's patches from the wires it reads, so the report
+step now runs the check before extracting. The corrected step was run by
+hand with the command that make uses, and read the same timing and 668
+markers. Its first run by hand was stopped by the kernel's out-of-memory
+killer, since the router's check held 22.8 GB while a sign-off run had
+started beside it; the second ran alone with the sign-off run's timing
+sessions.
+
+Not done for the ECO database: its sign-off run (``signoff run
+signoff/qid_eco.toml``), which could not also fit in this session, and any
+change that would buy the 14.2 ps. The pending row ``eco_route`` holds the
+figure.

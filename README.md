@@ -21,8 +21,12 @@ signoff/qid.toml --record` gave `SIGNOFF PASS` (28 checks passed, the rest
 not applicable) on the R14 final database, which make built from the repair
 on the routed database onwards with the flow scripts of commit `7302fbb`
 (run R15 at commit `68fc4f2`, [R15](runs/r15_signoff_pass_and_eco.rst)).
-`make signoff` has not run in one piece, and the late kit update's ECO
-database has not yet been signed off, so release 1.0 is not made.
+The late kit update ran by ECO on that database (`make eco`, scripts of
+commit `c20cf58`): no banned cell is left and 0.28% of the cells changed
+beyond the replacements, but setup at SS under the updated capacitance
+misses by 14.2 ps on one endpoint, and the ECO database has not been
+signed off. `make signoff` has not run in one piece, so release 1.0 is not
+made.
 
 | Class | R07 miss | R13 whole run (scripts of `60a3c6d`) | R14 and R15 whole runs (scripts of `7302fbb`) |
 |---|---|---|---|
@@ -57,7 +61,7 @@ largest process 16.5 GB), and its figures equal R14's in `runs/signoff.csv`.
 | Static IR drop | 2.5% per rail | 1.779% VDD, 1.579% VSS (R15 whole run) | sign-off `ir` |
 | DRC, LVS | clean | LVS pass; DRC no judged marker (R15 whole run) | sign-off `drc`, `lvs` |
 | Scan | 16 chains, shift at 100 MHz | 16 chains shift on the R14 final netlist | `make check-scan` |
-| Late kit update | no banned cell, at most 5% changed | R14 database: 8,513 banned instances (6.37% of cells), not yet replaced; on the R07 database the ECO replaced 8,065 with 396 further changes (0.30%), touched nets not routed in detail | `make eco-headroom`, `make eco ECO_ROUTE=no`, [doc/eco.rst](doc/eco.rst) |
+| Late kit update | no banned cell, at most 5% changed, sign-off as the closed database | ECO database (R15, scripts of `c20cf58`): 0 of 8,513 banned instances left, 377 further changes (0.28%) by `make eco-check`; setup at SS under the updated capacitance -14.2 ps on 1 endpoint, hold at FF +4.0 ps (the ECO's own report); not signed off | [R15](runs/r15_signoff_pass_and_eco.rst), [doc/eco.rst](doc/eco.rst) |
 
 Closed: the RTL (frozen), the testbench with twelve runs, mutants and
 coverage, the protocol and reference models, constraints for `func` and
@@ -66,13 +70,16 @@ M7 with the M7 reservation kept, and the sign-off of the closed database
 (R15, `SIGNOFF PASS`). The own checks (`make checks xcheck`, `make
 checks-selftest`) passed on that database at R14, the hand-off views of the
 closed database were built (`make views`), and the update's capacitance
-check passed on it (`make kit-update-check`, R15).
+check passed on it (`make kit-update-check`, R15). On the ECO database
+`make eco-check` and `make eco-check-selftest` passed and the views were
+built (`make eco-views`, R15).
 
 Open: `make signoff` in one piece, which has never run, since the flow from
 synthesis (global routing with its repair alone took about 120 minutes at
 R12) and the two sign-off runs together take longer than one working
-session; the sign-off of the ECO database (`eco_route` in
-`signoff/pending`); the register skew of 66.5 ps at SS in the flow's clock
+session; the ECO database's setup at SS (-14.2 ps on the lane 0
+packet-number chain, all SLVT, after the whole block was routed again) and
+its sign-off (`eco_route` in `signoff/pending`); the register skew of 66.5 ps at SS in the flow's clock
 report and the sign-off's `clock_skew_ns`, over the 50 ps aimed at; the
 flow's stage reports, which give the first path group's slack, not the
 worst, when no path fails (`flow/corner_reports.tcl`; the headroom and ECO
@@ -121,17 +128,21 @@ flow at commit `abb2c6f`.
 database, its Vt ECO and the M7 fill), the hand-off views (`make views`),
 the update's headroom (`make eco-headroom`) and the routed picture, then
 runs the whole `signoff run --record` and the own checks (`make checks
-xcheck`). It has not yet run in one piece. The flow's stages run at 14
+xcheck`), then the ECO (`make eco`), its views and checks and its whole
+sign-off run. It has not yet run in one piece. The flow's stages run at 14
 threads (`FLOW_THREADS`), the count at which R12 to R14 ran. At R12 the
 clock trees took about 20 minutes, global routing with its repair about
 120 and detailed routing 66. At R14 the repair on the routed database,
 which routes the block again, took 100 minutes (its detailed routing 77),
 the Vt ECO with its extraction about 10, and the M7 fill, the final
 database and its GDS about 5. The whole sign-off run took 146 minutes at
-ten jobs (R14). At R07 the stages took 13 minutes to detailed placement
+ten jobs (R14) and 152 at eight (R15). `make eco` took 96 minutes at R15,
+75 of them in the session that repairs and routes the block again (its
+detailed routing 61, peak 31.8 GB). At R07 the stages took 13 minutes to detailed placement
 ([R07](runs/r07_route_and_signoff.rst)). Memory: detailed routing peaked at
-26.2 GB (R12) and the repair on the routed database at 30.9 GB (R14), so
-neither runs beside a sign-off run or another router; every other stage
+26.2 GB (R12), the repair on the routed database at 30.9 GB (R14) and the
+ECO's routing at 31.8 GB (R15), so none of them runs beside a sign-off run
+or another router; every other stage
 stays under 8 GB, and the whole sign-off run's largest process held
 16.5 GB (R14). The routing
 stages and the ECO take a lock file (`build/router.lock`) so that two
