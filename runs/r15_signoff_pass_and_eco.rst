@@ -206,7 +206,30 @@ killer, since the router's check held 22.8 GB while a sign-off run had
 started beside it; the second ran alone with the sign-off run's timing
 sessions.
 
-Not done for the ECO database: its sign-off run (``signoff run
-signoff/qid_eco.toml``), which could not also fit in this session, and any
-change that would buy the 14.2 ps. The pending row ``eco_route`` holds the
-figure.
+Sign-off judged part of the ECO database (``signoff run
+signoff/qid_eco.toml -D flow_out=build/flow --only frozen,slack,electrical
+-j 6``, at commit ``7a9eb5e`` with edits to the documents, the pending list
+and ``flow/eco.tcl`` not yet committed, 40 minutes). It extracts each corner with the updated rules and agrees with the
+ECO's own report:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 549 s
+   PASS  electrical   13 of 13 items passed, 2417 s
+   FAIL  slack        44 of 45 items passed, 2420 s
+           fail setup/func/SS: -0.014238 ns (at least 0),
+             g_lane[0].u_lane.number_length[1]$_DFFE_PP_/QN to
+             g_lane[0].u_lane.number_work[31]$_DFFE_PP_/D; 1 of 34541 endpoints miss
+   figures: period_ns=0.941 setup_slack_ns=-0.014238 hold_slack_ns=0.005838
+   SIGNOFF FAIL qid_eco (not signed off): 2 passed; failed: slack; not run: ...
+
+The miss stands in ``signoff/pending`` under ``qid_eco:slack:setup/func/SS``
+with its figure, and ``eco_route`` records that the whole run has not been
+made. Not done for the ECO database: the whole sign-off run, which could not
+also fit in this session, and any change that would buy the 14.2 ps.
+
+A command of ``make -n signoff`` started a real sign-off run of the closed
+database, since make runs a recipe line that calls ``$(MAKE)`` even under
+``-n``. It was stopped within a minute, before it recorded anything, but it
+had emptied ``build/signoff/full``, so the report of the R15 run survives
+only in the lines quoted here and in ``runs/signoff.csv``.

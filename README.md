@@ -61,7 +61,7 @@ largest process 16.5 GB), and its figures equal R14's in `runs/signoff.csv`.
 | Static IR drop | 2.5% per rail | 1.779% VDD, 1.579% VSS (R15 whole run) | sign-off `ir` |
 | DRC, LVS | clean | LVS pass; DRC no judged marker (R15 whole run) | sign-off `drc`, `lvs` |
 | Scan | 16 chains, shift at 100 MHz | 16 chains shift on the R14 final netlist | `make check-scan` |
-| Late kit update | no banned cell, at most 5% changed, sign-off as the closed database | ECO database (R15, scripts of `c20cf58`): 0 of 8,513 banned instances left, 377 further changes (0.28%) by `make eco-check`; setup at SS under the updated capacitance -14.2 ps on 1 endpoint, hold at FF +4.0 ps (the ECO's own report); not signed off | [R15](runs/r15_signoff_pass_and_eco.rst), [doc/eco.rst](doc/eco.rst) |
+| Late kit update | no banned cell, at most 5% changed, sign-off as the closed database | ECO database (R15, scripts of `c20cf58`): 0 of 8,513 banned instances left, 377 further changes (0.28%) by `make eco-check`; sign-off with `--only frozen,slack,electrical`: frozen and electrical pass, setup at SS under the updated capacitance -14.2 ps on 1 endpoint, hold +5.8 ps; whole run not made | [R15](runs/r15_signoff_pass_and_eco.rst), [doc/eco.rst](doc/eco.rst) |
 
 Closed: the RTL (frozen), the testbench with twelve runs, mutants and
 coverage, the protocol and reference models, constraints for `func` and
@@ -79,7 +79,8 @@ synthesis (global routing with its repair alone took about 120 minutes at
 R12) and the two sign-off runs together take longer than one working
 session; the ECO database's setup at SS (-14.2 ps on the lane 0
 packet-number chain, all SLVT, after the whole block was routed again) and
-its sign-off (`eco_route` in `signoff/pending`); the register skew of 66.5 ps at SS in the flow's clock
+its whole sign-off run (`qid_eco:slack:setup/func/SS` and `eco_route` in
+`signoff/pending`); the register skew of 66.5 ps at SS in the flow's clock
 report and the sign-off's `clock_skew_ns`, over the 50 ps aimed at; the
 flow's stage reports, which give the first path group's slack, not the
 worst, when no path fails (`flow/corner_reports.tcl`; the headroom and ECO
