@@ -152,6 +152,15 @@ derate, so every figure here is an estimate.
      - 0
      - 133,615
      - 15,561
+   * - :doc:`r15_signoff_pass_and_eco`
+     - late kit update by ECO, routed again, sign-off of slack only
+     - -14.2 (updated capacitance)
+     - -0.014
+     - 5.8 (FF)
+     - 0
+     - 0 (router)
+     - 133,633
+     - n/a
 
 
 The bench, mutant and model runs that decided the RTL are recorded in
