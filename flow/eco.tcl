@@ -358,6 +358,196 @@ proc setup_by_slvt {setup_margin hold_margin} {
 }
 
 # -----------------------------------------------------------------------------
+# Useful skew by the Vt of clock leaf buffers
+# -----------------------------------------------------------------------------
+
+# Where a path still fails once its cells and flops are SLVT, the buffer that
+# drives its capture flop's clock pin takes the next slower Vt (SL, L, R), or
+# the one that drives its launch flop's clock pin the next faster. The twin
+# has the footprint and pins of the cell it replaces, so no wire moves. A
+# swap is kept only if the worst setup slack of func_slow rises, no other
+# scene's worst setup slack falls below the lesser of its former value and
+# zero, every scene's worst hold slack stays above the lesser of its former
+# value and the hold margin, and the slew at the leaf's clock pins stays
+# under 50 ps at SS (sign-off bounds it at 60 ps at TT). A leaf that clocks
+# a register on a port path in func mode is left alone, since sign-off holds
+# those registers' arrivals within 5% of the period of their mean (in shift
+# mode within 500 ps).
+proc vt_step {cell direction} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $cell -> stem vt]} {
+    return ""
+  }
+  set order {SL L R}
+  set index [expr {[lsearch $order $vt] + ($direction eq "slower" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  return $stem[lindex $order $index]
+}
+
+proc scene_worst {scene side} {
+  set worst 1e30
+  foreach path_end [find_timing_paths -path_delay $side -scenes $scene \
+                      -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path_end slack])}]
+  }
+  return $worst
+}
+
+proc worst_all {} {
+  global scenes
+  set worst [dict create]
+  foreach scene $scenes {
+    foreach side {max min} {
+      dict set worst $scene $side [scene_worst $scene $side]
+    }
+  }
+  return $worst
+}
+
+# The buffer that drives the clock pin of a path's register, with the pins
+# on its net. A path's first point is its launch register's output.
+proc clock_leaf {pin} {
+  if {$pin eq "" || [get_property $pin is_port]} {
+    return ""
+  }
+  set clock_pin ""
+  if {[get_property $pin is_register_clock]} {
+    set clock_pin $pin
+  } else {
+    foreach other [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+      if {[get_property $other is_register_clock]} {
+        set clock_pin $other
+      }
+    }
+  }
+  if {$clock_pin eq ""} {
+    return ""
+  }
+  set net [get_nets -quiet -of_objects $clock_pin]
+  if {$net eq ""} {
+    return ""
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return ""
+  }
+  set buffer [get_cells -of_objects $driver]
+  if {![regexp {^BUFx} [get_property $buffer ref_name]]} {
+    return ""
+  }
+  set sinks [get_pins -of_objects $net -filter "direction == input"]
+  return [list $buffer $sinks]
+}
+
+proc on_port_path {sinks} {
+  set inputs  [all_inputs -no_clocks]
+  set outputs [all_outputs]
+  foreach pin $sinks {
+    set flop [get_cells -of_objects $pin]
+    foreach scene {func_slow} {
+      if {[llength [find_timing_paths -path_delay max -scenes $scene -from $inputs -to $flop]] ||
+          [llength [find_timing_paths -path_delay max -scenes $scene -from $flop -to $outputs]]} {
+        puts "eco: [get_full_name $flop] is on a port path in $scene"
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc sink_slew {sinks} {
+  set slew 0.0
+  foreach pin $sinks {
+    foreach rf {rise fall} {
+      set slew [expr {max($slew, [get_property $pin slew_max_$rf])}]
+    }
+  }
+  return $slew
+}
+
+proc skew_acceptable {before after hold_margin} {
+  global scenes
+  if {[dict get $after func_slow max] <= [dict get $before func_slow max] + 0.1} {
+    return 0
+  }
+  foreach scene $scenes {
+    if {$scene ne "func_slow" &&
+        [dict get $after $scene max] < min([dict get $before $scene max], 0.0)} {
+      return 0
+    }
+    if {[dict get $after $scene min] < min([dict get $before $scene min], $hold_margin)} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc setup_by_skew {setup_margin hold_margin slew_bound} {
+  set swapped {}
+  set tried [dict create]
+  set worst [worst_all]
+  for {set round 1} {$round <= 20} {incr round} {
+    set path_end [lindex [find_timing_paths -path_delay max -scenes func_slow -group_path_count 1 \
+                            -endpoint_path_count 1 -slack_max $setup_margin -sort_by_slack] 0]
+    if {![llength $path_end]} {
+      break
+    }
+    set candidates {}
+    foreach {clock_pin direction} [list [get_property $path_end endpoint_clock_pin] slower \
+                                        [get_property [lindex [get_property $path_end points] 0] pin] faster] {
+      set leaf [clock_leaf $clock_pin]
+      if {![llength $leaf]} {
+        puts "eco: no clock leaf buffer at the $direction end's clock pin"
+        continue
+      }
+      lassign $leaf buffer sinks
+      set name [get_full_name $buffer]
+      if {[dict exists $tried $name,$direction]} {
+        continue
+      }
+      dict set tried $name,$direction 1
+      set cell [get_property $buffer ref_name]
+      set twin [vt_step $cell $direction]
+      if {$twin eq ""} {
+        puts "eco: clock leaf $name ($cell) has no $direction Vt"
+        continue
+      }
+      if {[on_port_path $sinks]} {
+        puts "eco: clock leaf $name clocks a register on a port path"
+        continue
+      }
+      lappend candidates [list $buffer $name $cell $twin $sinks]
+    }
+    if {![llength $candidates]} {
+      break
+    }
+    set kept 0
+    foreach candidate $candidates {
+      lassign $candidate buffer name cell twin sinks
+      swap $buffer $twin
+      set after [worst_all]
+      set slew [sink_slew $sinks]
+      if {$slew < $slew_bound && [skew_acceptable $worst $after $hold_margin]} {
+        puts [format "eco: clock leaf %s %s to %s, func_slow setup %.1f to %.1f ps" $name $cell $twin \
+                [dict get $worst func_slow max] [dict get $after func_slow max]]
+        lappend swapped [list $name $cell $twin]
+        set worst $after
+        set kept 1
+      } else {
+        swap $buffer $cell
+        puts [format "eco: clock leaf %s kept at %s (as %s: func_slow setup %.1f, slew %.1f ps)" $name $cell \
+                $twin [dict get $after func_slow max] $slew]
+      }
+    }
+    if {!$kept} {
+      break
+    }
+  }
+  return $swapped
+}
+
+# -----------------------------------------------------------------------------
 # Vt step: setup on the routed ECO database's own extraction
 # -----------------------------------------------------------------------------
 
@@ -403,6 +593,8 @@ if {$eco_step eq "vt"} {
     incr slew_swapped
   }
 
+  set skew_swapped [setup_by_skew 2.0 3.0 50.0]
+
   dict set figures vt [scene_figures]
   write_def     $eco_name.def
   write_verilog $eco_name.v
@@ -422,6 +614,10 @@ if {$eco_step eq "vt"} {
   puts $report "flops to SLVT               $flops_swapped"
   puts $report "flops kept for hold         [dict size $flops_kept]"
   puts $report "slew drivers over [expr {int(0.95 * $slew_limit * 1e12)}] ps    [dict size $slew_drivers], $slew_swapped to SLVT"
+  puts $report "clock leaf buffers swapped   [llength $skew_swapped]"
+  foreach entry $skew_swapped {
+    puts $report [format "  %-40s %s to %s" {*}$entry]
+  }
   close $report
 
   set report [open $eco_reports/eco_vt.txt]
