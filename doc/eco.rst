@@ -120,8 +120,18 @@ The routed database is then extracted with the updated rules, and the Vt step
 reads it with that extraction and writes ``$(FLOW_OUT)/eco/7_eco.odb`` with
 its DEF, netlist and functional SDC. It repeats step 4 with a 10 ps margin,
 and gives the driver of every pin within 5% of the 320 ps slew limit its SLVT
-twin, flops under the same hold check. A Vt twin has the footprint and pins of
-the cell it replaces, so no wire moves. Its figures are in
+twin, flops under the same hold check. Where a path still fails by less than
+2 ps of margin once its cells and flops are SLVT, the buffer that drives its
+capture flop's clock pin takes the next slower Vt (SLVT, LVT, RVT), or the one
+that drives its launch flop's clock pin the next faster, one buffer at a time.
+A swap stays only if the worst setup slack of func at SS rises, no other
+scene's worst setup slack falls below the lesser of its former value and zero,
+every scene's worst hold slack stays at or above the lesser of its former
+value and 3 ps, and the slew at the leaf's clock pins stays under 50 ps at SS
+(sign-off bounds it at 60 ps at TT). A leaf that clocks a register on a port
+path in func mode is left alone, since sign-off holds those registers' clock
+arrivals within 5% of the period of their mean. A Vt twin has the footprint
+and pins of the cell it replaces, so no wire moves. Its figures are in
 ``reports/eco_vt.txt``.
 
 The report step, also under the router's lock, reads the ECO database,
