@@ -352,8 +352,31 @@ Run time, peak memory               96 minutes, 31.8 GB (14 threads)
 ==================================  ==========================================
 
 The path left short is the lane 0 packet-number chain, whose cells and
-flops are all SLVT, so the Vt step cannot buy it. Before routing, on the
+flops are all SLVT, so the Vt step could not buy it. Before routing, on the
 closed database's wires, no path read below +10.4 ps, and the route of the
-whole block from the guides cost that path at least 25 ps. Routing only the
-touched nets, which keeps the closed database's wires elsewhere, is the
-change that this result points to; it is not yet done.
+whole block from the guides cost that path at least 25 ps.
+
+Its capture flop's clock arrived about 24 ps before its launch flop's, on two
+leaves of the lane 0 tree, so the Vt step gained the clock leaf rule of
+section 3. ``make eco`` ran again with it at R16 (run record *R16 Clock Leaf
+Vt in the ECO, and Its Sign-off*, scripts of ``fa6d876``), with the repair
+session's results as at R15 and the following figures.
+
+==================================  ==========================================
+Figure                              Result
+==================================  ==========================================
+Banned instances                    8,513 replaced, 0 left
+Changes beyond replacement          380 (0.28%): 18 added, 362 resized
+Clock leaf buffers                  3: the capture leaf of lane 0
+                                    ``number_work[31]`` LVT to RVT, two launch
+                                    leaves LVT to SLVT
+Setup, func, SS                     +2.8 ps (-14.2 ps before the clock leaves)
+Hold, FF, both modes                +4.0 ps
+Run time, peak memory               96 minutes, 31.4 GB (14 threads)
+==================================  ==========================================
+
+The whole sign-off run of this ECO database (R16, commit ``9533049``) passed
+every check but routing, where one M4 marker (corner spacing and end-of-line
+keep-out between VSS and one signal net) stands in ``signoff/pending``.
+Routing only the touched nets, which would keep the closed database's wires
+elsewhere and the 25 ps with them, has not been done.

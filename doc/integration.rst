@@ -342,12 +342,13 @@ the ECO database with the closed one for macros, pins, outline, banned cells
 and the change count. The replacement of each banned cell is given in *qid
 Late Kit Update and ECO*, section 2.
 
-At R15 the ECO replaced all 8,513 banned instances and changed 377 further
-cells (0.28%), and the block was routed again. Its own report reads setup at
-SS under the updated capacitance 14.2 ps short on one endpoint inside the
-block (lane 0), with every port path and hold met, and the ECO database has
-not been signed off. Until it is, the closed database and its views are the
-signed-off hand-off, and the ECO views are for planning only.
+At R16 the ECO replaced all 8,513 banned instances and changed 380 further
+cells (0.28%), and the block was routed again. Its whole sign-off run read
+setup at SS under the updated capacitance at +2.8 ps and hold at FF at
++5.8 ps, with every port path, slew, clock and drop check met, and failed on
+one routing marker on M4 inside the block, so the ECO database is not signed
+off. Until it is, the closed database and its views are the signed-off
+hand-off, and the ECO views are for planning only.
 
 11 Hand-off files
 =================

@@ -161,6 +161,15 @@ derate, so every figure here is an estimate.
      - 0 (router)
      - 133,633
      - n/a
+   * - :doc:`r16_eco_clock_leaf_and_signoff`
+     - late kit update by ECO with clock leaf Vt, routed again
+     - +2.8 (updated capacitance)
+     - 0
+     - 4.0 (FF)
+     - 0
+     - 0 (router)
+     - 133,633
+     - n/a
 
 
 The bench, mutant and model runs that decided the RTL are recorded in

@@ -21,12 +21,16 @@ signoff/qid.toml --record` gave `SIGNOFF PASS` (28 checks passed, the rest
 not applicable) on the R14 final database, which make built from the repair
 on the routed database onwards with the flow scripts of commit `7302fbb`
 (run R15 at commit `68fc4f2`, [R15](runs/r15_signoff_pass_and_eco.rst)).
-The late kit update ran by ECO on that database (`make eco`, scripts of
-commit `c20cf58`): no banned cell is left and 0.28% of the cells changed
-beyond the replacements, but setup at SS under the updated capacitance
-misses by 14.2 ps on one endpoint, and the ECO database has not been
-signed off. `make signoff` has not run in one piece, so release 1.0 is not
-made.
+The closed database's `signoff run --release` gave `SIGNOFF PASS` too (29
+checks passed, run R16 at commit `9533049`). The late kit update ran by ECO
+on that database (`make eco`, scripts of commit `fa6d876`, run R16): no
+banned cell is left and 0.28% of the cells changed beyond the replacements.
+The ECO database's whole `signoff run signoff/qid_eco.toml --record` (R16,
+commit `9533049`, [R16](runs/r16_eco_clock_leaf_and_signoff.rst)) passed 28
+checks, setup at SS +2.8 ps and hold at FF +5.8 ps under the updated
+capacitance among them, and failed only on routing: one M4 marker (corner
+spacing and end-of-line keep-out) between VSS and one signal net. So the ECO
+database is **not signed off**, and release 1.0 is not made.
 
 | Class | R07 miss | R13 whole run (scripts of `60a3c6d`) | R14 and R15 whole runs (scripts of `7302fbb`) |
 |---|---|---|---|
@@ -61,7 +65,7 @@ largest process 16.5 GB), and its figures equal R14's in `runs/signoff.csv`.
 | Static IR drop | 2.5% per rail | 1.779% VDD, 1.579% VSS (R15 whole run) | sign-off `ir` |
 | DRC, LVS | clean | LVS pass; DRC no judged marker (R15 whole run) | sign-off `drc`, `lvs` |
 | Scan | 16 chains, shift at 100 MHz | 16 chains shift on the R14 final netlist | `make check-scan` |
-| Late kit update | no banned cell, at most 5% changed, sign-off as the closed database | ECO database (R15, scripts of `c20cf58`): 0 of 8,513 banned instances left, 377 further changes (0.28%) by `make eco-check`; sign-off with `--only frozen,slack,electrical`: frozen and electrical pass, setup at SS under the updated capacitance -14.2 ps on 1 endpoint, hold +5.8 ps; whole run not made | [R15](runs/r15_signoff_pass_and_eco.rst), [doc/eco.rst](doc/eco.rst) |
+| Late kit update | no banned cell, at most 5% changed, sign-off as the closed database | ECO database (R16, scripts of `fa6d876`): 0 of 8,513 banned instances left, 380 further changes (0.28%) by `make eco-check`; whole sign-off run at `9533049`: setup at SS under the updated capacitance +2.8 ps, hold at FF +5.8 ps, IR 1.786% VDD and 1.586% VSS, 0 slew or capacitance misses, power 185.2 mW, 28 checks pass, routing fails on 1 M4 marker | [R16](runs/r16_eco_clock_leaf_and_signoff.rst), [doc/eco.rst](doc/eco.rst) |
 
 Closed: the RTL (frozen), the testbench with twelve runs, mutants and
 coverage, the protocol and reference models, constraints for `func` and
@@ -72,15 +76,16 @@ checks-selftest`) passed on that database at R14, the hand-off views of the
 closed database were built (`make views`), and the update's capacitance
 check passed on it (`make kit-update-check`, R15). On the ECO database
 `make eco-check` and `make eco-check-selftest` passed and the views were
-built (`make eco-views`, R15).
+built (`make eco-views`, R16; the selftest again on the R16 database).
 
 Open: `make signoff` in one piece, which has never run, since the flow from
 synthesis (global routing with its repair alone took about 120 minutes at
 R12) and the two sign-off runs together take longer than one working
-session; the ECO database's setup at SS (-14.2 ps on the lane 0
-packet-number chain, all SLVT, after the whole block was routed again) and
-its whole sign-off run (`qid_eco:slack:setup/func/SS` and `eco_route` in
-`signoff/pending`); the register skew of 66.5 ps at SS in the flow's clock
+session; the ECO database's routing marker on M4
+(`qid_eco:routing:rules/Corner_Spacing/M4` and
+`qid_eco:routing:rules/Lef58EolKeepOut/M4` in `signoff/pending`) and then its
+`signoff run --release`, which needs a recorded whole run first (R16 was
+that run); the register skew of 66.5 ps at SS in the flow's clock
 report and the sign-off's `clock_skew_ns`, over the 50 ps aimed at; the
 flow's stage reports, which give the first path group's slack, not the
 worst, when no path fails (`flow/corner_reports.tcl`; the headroom and ECO
@@ -137,7 +142,7 @@ clock trees took about 20 minutes, global routing with its repair about
 which routes the block again, took 100 minutes (its detailed routing 77),
 the Vt ECO with its extraction about 10, and the M7 fill, the final
 database and its GDS about 5. The whole sign-off run took 146 minutes at
-ten jobs (R14) and 152 at eight (R15). `make eco` took 96 minutes at R15,
+ten jobs (R14), 152 at eight (R15) and 145 at seven (R16, release run, beside the ECO database's run of 156 minutes). `make eco` took 96 minutes at R15 and R16,
 75 of them in the session that repairs and routes the block again (its
 detailed routing 61, peak 31.8 GB). At R07 the stages took 13 minutes to detailed placement
 ([R07](runs/r07_route_and_signoff.rst)). Memory: detailed routing peaked at
@@ -145,7 +150,7 @@ detailed routing 61, peak 31.8 GB). At R07 the stages took 13 minutes to detaile
 ECO's routing at 31.8 GB (R15), so none of them runs beside a sign-off run
 or another router; every other stage
 stays under 8 GB, and the whole sign-off run's largest process held
-16.5 GB (R14). The routing
+16.5 GB (R14) and 19.6 GB on the ECO database (R16). The routing
 stages and the ECO take a lock file (`build/router.lock`) so that two
 routers never run at once.
 
