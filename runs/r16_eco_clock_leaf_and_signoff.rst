@@ -139,7 +139,11 @@ slew 301.8 ps at SS. The run recorded its figures in ``runs/signoff.csv``
 (rows ``qid_eco``). The marker, one spot where a net26868 wire on M4 meets a
 VSS shape, was not reported by the router (0 violations at the end of its
 route); whether it is among the report step's 668 router-check markers was
-not looked up, and it was not analysed further in this session. The repair
+not looked up. net26868 is a touched net: it is driven by ``place26868``
+(BUFx2) and feeds ``_138157_``, an XOR2xp5 of the closed database that the
+ECO replaced with XOR2x2. In the ECO database its wire makes short M4 jogs
+at x 158.913 to 159.021 um, y 51.756 to 51.804 um, beside the marker. It was
+not analysed further in this session. The repair
 session repeats R15's exactly, so the ECO database of R15 most likely holds
 it too, though R15 never ran the routing check on it. Both items stand in
 ``signoff/pending`` with the figure.
