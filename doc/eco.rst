@@ -117,8 +117,8 @@ whole session and takes these steps:
    router, and only the touched nets lose their wires.
 
 The routed database is then extracted with the updated rules, and the Vt step
-reads it with that extraction and writes ``$(FLOW_OUT)/eco/7_eco.odb`` with
-its DEF, netlist and functional SDC. It repeats step 4 with a 10 ps margin,
+reads it with that extraction and writes ``$(FLOW_OUT)/eco/7_3_eco_vt.odb``
+with its DEF, netlist and functional SDC. It repeats step 4 with a 10 ps margin,
 and gives the driver of every pin within 5% of the 320 ps slew limit its SLVT
 twin, flops under the same hold check. Where a path still fails by less than
 2 ps of margin once its cells and flops are SLVT, the buffer that drives its
@@ -133,6 +133,20 @@ path in func mode is left alone, since sign-off holds those registers' clock
 arrivals within 5% of the period of their mean. A Vt twin has the footprint
 and pins of the cell it replaces, so no wire moves. Its figures are in
 ``reports/eco_vt.txt``.
+
+The wiring step (``flow/route_fix.tcl``) runs the router's checker over the
+die on the Vt step's database in a session of its own. Every signal net that
+a marker puts against a power or ground shape keeps its guides and loses its
+wires, every other net's guides are cleared, and the detailed router routes
+the marked nets alone. The router's final count can miss such a marker, and
+sign-off judges it (R16: one M4 corner between a signal wire and the landing
+pad of a VSS via stack). Markers between signal wires and cell pins are left
+to sign-off, since the checker reads several hundred on a database that
+sign-off passes. The checker then runs over the die again, and the step fails
+when a marker against a power shape remains. It writes
+``$(FLOW_OUT)/eco/7_eco.odb`` and its DEF, and the Vt step's netlist and SDC
+are copied beside them, since only wires change. Its figures are in
+``reports/route_fix.txt``.
 
 The report step, also under the router's lock, reads the ECO database,
 extracts it with the updated rules into ``7_eco.spef``, times the four scenes
@@ -177,6 +191,9 @@ Target                         Effect
 ``make eco-check-selftest``    ``eco-check`` on a copy with a macro moved, a
                                pin shifted, a banned cell put back and 6% of
                                the cells moved, which must fail on each
+``make eco-route-fix-``        The wiring step on the Vt step's database with
+``selftest``                   ``FIX_REROUTE=no``, which must fail on a marker
+                               against a power shape
 ``make kit-update-check``      Extraction of the final database with the kit's
                                and the updated rules, on the longest net
                                routed on M1 to M3 and the net with the largest

@@ -12,7 +12,7 @@ ECO_ROUTE   ?= yes
 ECO_ENV      = $(FLOW_ENV) ECO_DATABASE=$(ECO_DB) ECO_ROUTE=$(ECO_ROUTE)
 ECO_SCRIPTS  = flow/eco.tcl flow/extract.tcl flow/settings.tcl flow/corner_reports.tcl flow/route_cleanup.tcl constraints/qid_func.sdc constraints/qid_shift.sdc
 
-.PHONY: eco eco-gds eco-check eco-check-selftest kit-update-check kit-update-check-selftest eco-force
+.PHONY: eco eco-gds eco-check eco-check-selftest eco-route-fix-selftest kit-update-check kit-update-check-selftest eco-force
 
 eco:     $(ECO_DB) $(ECO_OUT)/reports/eco_timing.txt $(ECO_OUT)/7_eco.gds
 eco-gds: $(ECO_OUT)/7_eco.gds
@@ -31,7 +31,7 @@ endef
 
 $(FLOW_STAMPS)/eco:     $(FLOW_STAMPS)/final $(FLOW_STAMPS)/kit_update $(ECO_SCRIPTS) flow-force
 	$(eco_stamp)
-$(FLOW_STAMPS)/eco_gds: $(FLOW_STAMPS)/eco flow-force
+$(FLOW_STAMPS)/eco_gds: $(FLOW_STAMPS)/eco_fix flow-force
 	$(eco_stamp)
 
 # -----------------------------------------------------------------------------
@@ -44,8 +44,9 @@ $(FLOW_STAMPS)/eco_gds: $(FLOW_STAMPS)/eco flow-force
 # a failed check of its session is kept aside, so that make never takes it
 # for done.
 ECO_ROUTED = $(ECO_OUT)/7_1_eco_route.odb
+ECO_VT_DB  = $(ECO_OUT)/7_3_eco_vt.odb
 
-$(ECO_DB): $(FLOW_STAMPS)/eco | $(ECO_INPUT) $(KIT_UPDATE)/banned_cells.txt
+$(ECO_VT_DB): $(FLOW_STAMPS)/eco | $(ECO_INPUT) $(KIT_UPDATE)/banned_cells.txt
 	@mkdir -p $(ECO_OUT)/reports
 	$(FLOW_ENV) STAGE_INPUT=$(ECO_INPUT) RCX_RULES=$(KIT_UPDATE)/rcx_patterns.rules SPEF=$(ECO_OUT)/7_eco_closed.spef \
 	  $(OPENROAD) -log $(ECO_OUT)/7_0_extract.log flow/extract.tcl
@@ -54,16 +55,29 @@ $(ECO_DB): $(FLOW_STAMPS)/eco | $(ECO_INPUT) $(KIT_UPDATE)/banned_cells.txt
 	  || { mv -f $(ECO_ROUTED) $(ECO_OUT)/7_1_eco_route_failed.odb 2>/dev/null; exit 1; }
 	$(FLOW_ENV) STAGE_INPUT=$(ECO_ROUTED) RCX_RULES=$(KIT_UPDATE)/rcx_patterns.rules SPEF=$(ECO_OUT)/7_1_eco_route.spef \
 	  $(OPENROAD) -log $(ECO_OUT)/7_2_extract.log flow/extract.tcl
-	$(ECO_ENV) STAGE_INPUT=$(ECO_ROUTED) ECO_STEP=vt SPEF=$(ECO_OUT)/7_1_eco_route.spef \
+	$(ECO_ENV) STAGE_INPUT=$(ECO_ROUTED) ECO_STEP=vt ECO_DATABASE=$@ SPEF=$(ECO_OUT)/7_1_eco_route.spef \
 	  $(OPENROAD) -log $(ECO_OUT)/7_3_eco_vt.log flow/eco.tcl \
+	  || { mv -f $@ $(ECO_OUT)/7_3_eco_vt_failed.odb 2>/dev/null; exit 1; }
+
+# Signal wires that the router's checker finds against power shapes are
+# routed again, alone. The netlist and constraints are the Vt step's, since
+# this stage changes wires only.
+$(FLOW_STAMPS)/eco_fix: $(FLOW_STAMPS)/eco flow/route_fix.tcl flow/settings.tcl flow-force
+	$(eco_stamp)
+
+$(ECO_DB): $(FLOW_STAMPS)/eco_fix | $(ECO_VT_DB)
+	$(FLOW_ENV) STAGE_INPUT=$(ECO_VT_DB) STAGE_OUTPUT=$@ FIX_REPORTS=$(ECO_OUT)/reports \
+	  flock $(ROUTER_LOCK) $(OPENROAD) -log $(ECO_OUT)/7_4_route_fix.log flow/route_fix.tcl \
 	  || { mv -f $@ $(ECO_OUT)/7_eco_failed.odb 2>/dev/null; exit 1; }
+	cp $(ECO_OUT)/7_3_eco_vt.v $(ECO_OUT)/7_eco.v
+	cp $(ECO_OUT)/7_3_eco_vt.sdc $(ECO_OUT)/7_eco.sdc
 
 # Extraction with the updated rules, timing of both modes at both corners
 # and the router's check of the wiring, which takes as much memory as the
 # router and so holds its lock too
-$(ECO_OUT)/reports/eco_timing.txt: $(FLOW_STAMPS)/eco | $(ECO_DB)
+$(ECO_OUT)/reports/eco_timing.txt: $(FLOW_STAMPS)/eco_fix | $(ECO_DB)
 	$(ECO_ENV) STAGE_INPUT=$(ECO_DB) ECO_STEP=report \
-	  flock $(ROUTER_LOCK) $(OPENROAD) -log $(ECO_OUT)/7_4_eco_report.log flow/eco.tcl \
+	  flock $(ROUTER_LOCK) $(OPENROAD) -log $(ECO_OUT)/7_5_eco_report.log flow/eco.tcl \
 	  || { mv -f $@ $(ECO_OUT)/reports/eco_timing_failed.txt 2>/dev/null; exit 1; }
 
 # The recipe of the final GDS, with the ECO's DEF and its own layer file
@@ -180,3 +194,16 @@ eco-check-selftest: $(ECO_SELFTEST_OUT)/broken.odb
 	grep -Eq "^pins .* FAIL$$" $(ECO_SELFTEST_OUT)/broken.txt
 	grep -Eq "^banned instances +[0-9]+ +1 .* FAIL$$" $(ECO_SELFTEST_OUT)/broken.txt
 	grep -Eq "^changed beyond replacement .* FAIL$$" $(ECO_SELFTEST_OUT)/broken.txt
+
+# The Vt step's database with its wires as routed must fail the wiring
+# check of the fix stage, as R16's did on one M4 marker against VSS
+ROUTE_FIX_SELFTEST_OUT = $(ECO_SELFTEST_OUT)/route_fix
+
+eco-route-fix-selftest: | $(ECO_VT_DB)
+	mkdir -p $(ROUTE_FIX_SELFTEST_OUT)
+	! $(FLOW_ENV) STAGE_INPUT=$(ECO_VT_DB) STAGE_OUTPUT=$(ROUTE_FIX_SELFTEST_OUT)/unfixed.odb \
+	  FIX_REPORTS=$(ROUTE_FIX_SELFTEST_OUT) FIX_REROUTE=no \
+	  flock $(ROUTER_LOCK) $(OPENROAD) -log $(ROUTE_FIX_SELFTEST_OUT)/route_fix.log flow/route_fix.tcl
+	cat $(ROUTE_FIX_SELFTEST_OUT)/route_fix.txt
+	grep -Eq "^after +[1-9][0-9]* markers against power shapes" $(ROUTE_FIX_SELFTEST_OUT)/route_fix.txt
+	test ! -e $(ROUTE_FIX_SELFTEST_OUT)/unfixed.odb

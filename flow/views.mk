@@ -42,7 +42,7 @@ $(FLOW_STAMPS)/views_timing:     $(FLOW_STAMPS)/views_layout constraints/qid_fun
 $(FLOW_STAMPS)/views_shift:      $(FLOW_STAMPS)/views_layout constraints/qid_shift.sdc $(SDC_HELPER) flow-force
 	$(flow_stamp)
 
-$(FLOW_STAMPS)/eco_views_layout: $(FLOW_STAMPS)/eco $(FLOW_STAMPS)/kit_update $(VIEW_SCRIPTS) flow-force
+$(FLOW_STAMPS)/eco_views_layout: $(FLOW_STAMPS)/eco_fix $(FLOW_STAMPS)/kit_update $(VIEW_SCRIPTS) flow-force
 	$(flow_stamp)
 $(FLOW_STAMPS)/eco_views_timing: $(FLOW_STAMPS)/eco_views_layout constraints/qid_func.sdc $(SDC_HELPER) flow-force
 	$(flow_stamp)
@@ -92,7 +92,7 @@ $(VIEWS)/qid_shift.sdc: $(FLOW_STAMPS)/views_shift | $(VIEWS)/qid_slow.spef $(VI
 $(ECO_VIEWS)/qid.lef: $(FLOW_STAMPS)/eco_views_layout | $(ECO_VIEW_DB)
 	$(ECO_VIEW_ENV) VIEW=lef $(OPENROAD) -log $(ECO_VIEW_LOG)_lef.log flow/views.tcl
 
-$(ECO_VIEWS)/qid.gds: $(FLOW_STAMPS)/eco | $(FLOW_OUT)/eco/7_eco.gds
+$(ECO_VIEWS)/qid.gds: $(FLOW_STAMPS)/eco_gds | $(FLOW_OUT)/eco/7_eco.gds
 	@mkdir -p $(@D)
 	cp $(FLOW_OUT)/eco/7_eco.gds $@
 
