@@ -343,12 +343,12 @@ and the change count. The replacement of each banned cell is given in *qid
 Late Kit Update and ECO*, section 2.
 
 At R16 the ECO replaced all 8,513 banned instances and changed 380 further
-cells (0.28%), and the block was routed again. Its whole sign-off run read
-setup at SS under the updated capacitance at +2.8 ps and hold at FF at
-+5.8 ps, with every port path, slew, clock and drop check met, and failed on
-one routing marker on M4 inside the block, so the ECO database is not signed
-off. Until it is, the closed database and its views are the signed-off
-hand-off, and the ECO views are for planning only.
+cells (0.28%), and the block was routed again. At R17 the ECO's wiring step
+routed one net again, away from the M4 pad of a VSS via stack, and the whole
+sign-off of the ECO database (``--release``) gave ``SIGNOFF PASS``, with setup
+at SS under the updated capacitance at +2.8 ps and hold at FF at +5.8 ps. The
+ECO database is therefore signed off as well as the closed one, and either
+set of views can serve the chip.
 
 11 Hand-off files
 =================

@@ -171,6 +171,15 @@ derate, so every figure here is an estimate.
      - 133,633
      - n/a
 
+   * - :doc:`r17_eco_route_fix_and_release`
+     - ECO wiring step, whole release sign-off of the ECO database, SIGNOFF PASS
+     - +2.8 (updated capacitance)
+     - 0
+     - 5.8 (FF)
+     - 0
+     - 0
+     - 133,633
+     - 15,813
 
 The bench, mutant and model runs that decided the RTL are recorded in
 :doc:`r04_bench_and_mutants`.

@@ -1,0 +1,91 @@
+.. ============================================================================
+.. release.rst : release notes of the qid block
+.. ============================================================================
+
+=====================
+qid Release 1.0 Notes
+=====================
+
+1 Release
+=========
+
+Release 1.0 of the qid block hands over two routed databases: the closed
+database, built by the flow stages of this repository from the frozen RTL,
+and the ECO database, which takes the specification's late kit update on the
+closed one. Both carry ``SIGNOFF PASS`` from a whole ``signoff run
+--release``. The release is made at commit ``a0a2d23``, whose flow scripts,
+constraints and sign-off configurations built and judged the ECO database.
+The closed database was built with the flow scripts of commit ``7302fbb``,
+which ``a0a2d23`` leaves unchanged for every stage up to the final database.
+The commits after ``a0a2d23`` add this record and its documents only.
+
+2 Sign-off
+==========
+
+The following table gives the runs that sign off each database and their main
+figures. Setup is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV, the
+specification's uncertainties and extracted wiring. The ECO database is
+extracted with the updated wire capacitance.
+
+===========================  ==========================  ==========================
+Figure                       Closed database             ECO database
+===========================  ==========================  ==========================
+Configuration                ``signoff/qid.toml``        ``signoff/qid_eco.toml``
+Database                     ``6_final.odb`` (R14)       ``eco/7_eco.odb`` (R17)
+Release run, commit          R16, ``9533049``            R17, ``a0a2d23``
+Verdict                      ``SIGNOFF PASS``, 29        ``SIGNOFF PASS``, 30
+                             checks                      checks
+Setup WNS, func, SS          +32.1 ps                    +2.8 ps
+Hold WNS, FF                 +5.3 ps                     +5.8 ps
+Static drop, VDD and VSS     1.779%, 1.579%              1.786%, 1.586%
+Power on the workload        183.4 mW                    185.2 mW
+Cell area                    15,561 um2                  15,813 um2
+Routing violations           0                           0
+===========================  ==========================  ==========================
+
+3 Hand-off
+==========
+
+The hand-off files are built by make into the flow's output folder
+(``build/flow`` unless ``FLOW_OUT`` moves it), as listed in the following
+table. *qid Integration Notes* describes them for the chip.
+
+==========================  ======================================  ===================
+Files                       Content                                 Target
+==========================  ======================================  ===================
+``6_final.odb``,            closed routed database and its GDS      ``make flow-final``,
+``6_final.gds``                                                     ``make flow-gds``
+``views/*``                 LEF abstract, GDS, netlists, SPEF and   ``make views``
+                            Liberty at SS and FF, SDC of ``func``
+                            and ``shift``, of the closed database
+``eco/7_eco.odb``,          ECO database, GDS, netlist, SPEF with   ``make eco``
+``7_eco.gds``, ``7_eco.v``, the updated rules, SDC
+``7_eco.spef``,
+``7_eco.sdc``
+``eco/views/*``             the views above, of the ECO database    ``make eco-views``
+==========================  ======================================  ===================
+
+4 Open Items
+============
+
+The following items are open at this release. They are listed in the
+README too.
+
+- ``make signoff`` and ``make eco`` have not run in one piece from a clean
+  checkout. The flow from synthesis, the ECO and the two sign-off runs take
+  longer than one working session, so the databases above were built stage
+  by stage by make, and the ECO's repair and Vt steps were carried over from
+  R16 to R17 by renaming their database.
+- ``runs/signoff.csv`` holds the ECO database's figures from R16's whole run
+  of it before one net was routed again. The R17 release run's figures lay
+  within the record's bounds. A recorded run after the wiring step was
+  killed for memory.
+- The register skew at SS is 66.5 ps on the closed database and 67.8 ps on
+  the ECO database (the sign-off's ``clock_skew_ns``), over the 50 ps aimed
+  at. Sign-off passes, and the port registers are within their bound.
+- The flow's stage reports give the first path group's slack, not the
+  worst, when no path fails (``flow/corner_reports.tcl``).
+- The block has 133,615 standard cells in the closed database against the
+  specification's estimate of about 52,000.
+- The design's known weakness in the received-range pool and the testbench's
+  limits are given in *qid Verification Plan*, section 3.

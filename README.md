@@ -16,21 +16,23 @@ The picture shows the final database of R14 (flow scripts of commit
 
 ## Status
 
-The closed database is **signed off**: the whole `signoff run
-signoff/qid.toml --record` gave `SIGNOFF PASS` (28 checks passed, the rest
-not applicable) on the R14 final database, which make built from the repair
-on the routed database onwards with the flow scripts of commit `7302fbb`
-(run R15 at commit `68fc4f2`, [R15](runs/r15_signoff_pass_and_eco.rst)).
-The closed database's `signoff run --release` gave `SIGNOFF PASS` too (29
-checks passed, run R16 at commit `9533049`). The late kit update ran by ECO
-on that database (`make eco`, scripts of commit `fa6d876`, run R16): no
-banned cell is left and 0.28% of the cells changed beyond the replacements.
-The ECO database's whole `signoff run signoff/qid_eco.toml --record` (R16,
-commit `9533049`, [R16](runs/r16_eco_clock_leaf_and_signoff.rst)) passed 28
-checks, setup at SS +2.8 ps and hold at FF +5.8 ps under the updated
-capacitance among them, and failed only on routing: one M4 marker (corner
-spacing and end-of-line keep-out) between VSS and one signal net. So the ECO
-database is **not signed off**, and release 1.0 is not made.
+Release 1.0: both databases are **signed off**. The closed database had
+`SIGNOFF PASS` from the whole `signoff run signoff/qid.toml --record` (28
+checks passed, the rest not applicable) on the R14 final database, which make
+built from the repair on the routed database onwards with the flow scripts
+of commit `7302fbb` (run R15 at commit `68fc4f2`,
+[R15](runs/r15_signoff_pass_and_eco.rst)), and from its `signoff run
+--release` (29 checks passed, R16 at commit `9533049`). The late kit update
+ran by ECO on that database (`make eco`, scripts of `fa6d876` and the wiring
+step of `a0a2d23`): no banned cell is left and 0.28% of the cells changed
+beyond the replacements. The ECO database had `SIGNOFF PASS` from the whole
+`signoff run signoff/qid_eco.toml --release` (30 checks passed, run R17 at
+commit `a0a2d23`, [R17](runs/r17_eco_route_fix_and_release.rst)), setup at
+SS +2.8 ps and hold at FF +5.8 ps under the updated capacitance among them.
+Its recorded figures in `runs/signoff.csv` come from R16's whole run of the
+same database before one net was routed again, and the release run's figures
+lay within the record's bounds. The release notes are in
+[doc/release.rst](doc/release.rst).
 
 | Class | R07 miss | R13 whole run (scripts of `60a3c6d`) | R14 and R15 whole runs (scripts of `7302fbb`) |
 |---|---|---|---|
@@ -65,32 +67,32 @@ largest process 16.5 GB), and its figures equal R14's in `runs/signoff.csv`.
 | Static IR drop | 2.5% per rail | 1.779% VDD, 1.579% VSS (R15 whole run) | sign-off `ir` |
 | DRC, LVS | clean | LVS pass; DRC no judged marker (R15 whole run) | sign-off `drc`, `lvs` |
 | Scan | 16 chains, shift at 100 MHz | 16 chains shift on the R14 final netlist | `make check-scan` |
-| Late kit update | no banned cell, at most 5% changed, sign-off as the closed database | ECO database (R16, scripts of `fa6d876`): 0 of 8,513 banned instances left, 380 further changes (0.28%) by `make eco-check`; whole sign-off run at `9533049`: setup at SS under the updated capacitance +2.8 ps, hold at FF +5.8 ps, IR 1.786% VDD and 1.586% VSS, 0 slew or capacitance misses, power 185.2 mW, 28 checks pass, routing fails on 1 M4 marker | [R16](runs/r16_eco_clock_leaf_and_signoff.rst), [doc/eco.rst](doc/eco.rst) |
+| Late kit update | no banned cell, at most 5% changed, sign-off as the closed database | ECO database (R17, scripts of `a0a2d23`): 0 of 8,513 banned instances left, 380 further changes (0.28%) by `make eco-check`; whole `--release` sign-off run at `a0a2d23`: `SIGNOFF PASS`, setup at SS under the updated capacitance +2.8 ps, hold at FF +5.8 ps, IR 1.786% VDD and 1.586% VSS, 0 slew or capacitance misses, 0 routing violations, power 185.2 mW | [R16](runs/r16_eco_clock_leaf_and_signoff.rst), [R17](runs/r17_eco_route_fix_and_release.rst), [doc/eco.rst](doc/eco.rst) |
 
 Closed: the RTL (frozen), the testbench with twelve runs, mutants and
 coverage, the protocol and reference models, constraints for `func` and
 `shift`, the flow to GDS as the project's own stages, scan, routing on M2 to
-M7 with the M7 reservation kept, and the sign-off of the closed database
-(R15, `SIGNOFF PASS`). The own checks (`make checks xcheck`, `make
-checks-selftest`) passed on that database at R14, the hand-off views of the
-closed database were built (`make views`), and the update's capacitance
-check passed on it (`make kit-update-check`, R15). On the ECO database
-`make eco-check` and `make eco-check-selftest` passed and the views were
-built (`make eco-views`, R16; the selftest again on the R16 database).
+M7 with the M7 reservation kept, the sign-off of the closed database (R15
+and its release run at R16) and of the ECO database (release run at R17).
+The own checks (`make checks xcheck`, `make checks-selftest`) passed on the
+closed database at R14, the hand-off views of the closed database were built
+(`make views`), and the update's capacitance check passed on it (`make
+kit-update-check`, R15). On the ECO database of R17 `make eco-check` and
+`make eco-check-selftest` passed and the views were built again (`make
+eco-views`).
 
-Open: `make signoff` in one piece, which has never run, since the flow from
-synthesis (global routing with its repair alone took about 120 minutes at
-R12) and the two sign-off runs together take longer than one working
-session; the ECO database's routing marker on M4
-(`qid_eco:routing:rules/Corner_Spacing/M4` and
-`qid_eco:routing:rules/Lef58EolKeepOut/M4` in `signoff/pending`) and then its
-`signoff run --release`, which needs a recorded whole run first (R16 was
-that run); the register skew of 66.5 ps at SS in the flow's clock
-report and the sign-off's `clock_skew_ns`, over the 50 ps aimed at; the
-flow's stage reports, which give the first path group's slack, not the
-worst, when no path fails (`flow/corner_reports.tcl`; the headroom and ECO
-reports no longer depend on it); the cell count, twice the planned figure
-([R01](runs/r01_synthesis.rst)); release 1.0.
+Open: `make signoff` and `make eco` in one piece from a clean checkout,
+which have never run, since the flow from synthesis (global routing with its
+repair alone took about 120 minutes at R12), the ECO and the two sign-off
+runs together take longer than one working session (R17's `make eco`
+carried the repair and Vt steps over from R16 and ran the wiring step on);
+a recorded whole run of the ECO database after its wiring step (R17's was
+killed for memory beside the release run); the register skew at SS, over the 50 ps aimed at
+(the sign-off's `clock_skew_ns`: 66.5 ps on the closed database, 67.8 ps on
+the ECO database); the flow's stage reports, which
+give the first path group's slack, not the worst, when no path fails
+(`flow/corner_reports.tcl`; the headroom and ECO reports no longer depend on
+it); the cell count, twice the planned figure ([R01](runs/r01_synthesis.rst)).
 
 ## RTL freeze
 
@@ -142,15 +144,22 @@ clock trees took about 20 minutes, global routing with its repair about
 which routes the block again, took 100 minutes (its detailed routing 77),
 the Vt ECO with its extraction about 10, and the M7 fill, the final
 database and its GDS about 5. The whole sign-off run took 146 minutes at
-ten jobs (R14), 152 at eight (R15) and 145 at seven (R16, release run, beside the ECO database's run of 156 minutes). `make eco` took 96 minutes at R15 and R16,
-75 of them in the session that repairs and routes the block again (its
-detailed routing 61, peak 31.8 GB). At R07 the stages took 13 minutes to detailed placement
+ten jobs (R14), 152 at eight (R15), 145 at seven (R16, release run, beside
+the ECO database's run of 156 minutes) and 159 at seven (R17, the ECO
+database's release run). `make eco` took 96 minutes at R15 and R16, 75 of
+them in the session that repairs and routes the block again (its detailed
+routing 61, peak 31.8 GB); the wiring step added at R17 takes 47 more (the
+router 33, peak 24.1 GB), and the report step, which runs the router's
+checker, about 13. At R07 the stages took 13 minutes to detailed placement
 ([R07](runs/r07_route_and_signoff.rst)). Memory: detailed routing peaked at
 26.2 GB (R12), the repair on the routed database at 30.9 GB (R14) and the
 ECO's routing at 31.8 GB (R15), so none of them runs beside a sign-off run
-or another router; every other stage
-stays under 8 GB, and the whole sign-off run's largest process held
-16.5 GB (R14) and 19.6 GB on the ECO database (R16). The routing
+or another router; the checker over the
+die in the ECO's wiring and report steps holds about 21 GB; every other
+stage stays under 8 GB, and the whole sign-off run's largest process held
+16.5 GB (R14) and 19.9 GB on the ECO database (R17). Two whole runs of the
+ECO database side by side at seven jobs each ran out of the machine's 47 GB
+(R17). The routing
 stages and the ECO take a lock file (`build/router.lock`) so that two
 routers never run at once.
 
@@ -158,7 +167,9 @@ Other targets: `make flow-ir` (the flow's static drop analysis on the placed
 database), `make views` and `make eco-views` (hand-off views of the closed
 and the ECO database), `make unit` (unit benches, about 30 minutes), `make model`
 (Murphi models, outside CI), `make checks-selftest` (each own check run on a
-broken copy of its input, passing only when the check fails), and the flow
+broken copy of its input, passing only when the check fails), `make
+eco-check`, `make eco-check-selftest` and `make eco-route-fix-selftest` (the
+ECO's own checks, in [doc/eco.rst](doc/eco.rst)), and the flow
 stages `make flow-place-detail`, `flow-cts`, `flow-global-route`,
 `flow-route`, `flow-route-repair`, `flow-final`, `flow-gds`. The build
 folder is `build/`, and `FLOW_OUT` moves the flow's part of it.
@@ -172,4 +183,5 @@ folder is `build/`, and `FLOW_OUT` moves the flow's part of it.
 - `doc/verification.rst`: the testbench runs and mutants
 - `doc/integration.rst`: pins, abstract, clocks, views, power and the late update for the chip
 - `doc/eco.rst`: the late kit update, the replacement of each banned cell and the ECO's budget
+- `doc/release.rst`: release notes
 - `runs/index.rst`: the implementation runs
