@@ -50,20 +50,19 @@ The hand-off files are built by make into the flow's output folder
 (``build/flow`` unless ``FLOW_OUT`` moves it), as listed in the following
 table. *qid Integration Notes* describes them for the chip.
 
-==========================  ======================================  ===================
-Files                       Content                                 Target
-==========================  ======================================  ===================
-``6_final.odb``,            closed routed database and its GDS      ``make flow-final``,
-``6_final.gds``                                                     ``make flow-gds``
-``views/*``                 LEF abstract, GDS, netlists, SPEF and   ``make views``
-                            Liberty at SS and FF, SDC of ``func``
-                            and ``shift``, of the closed database
-``eco/7_eco.odb``,          ECO database, GDS, netlist, SPEF with   ``make eco``
-``7_eco.gds``, ``7_eco.v``, the updated rules, SDC
-``7_eco.spef``,
-``7_eco.sdc``
-``eco/views/*``             the views above, of the ECO database    ``make eco-views``
-==========================  ======================================  ===================
+==============================  ======================================  ======================
+Files                           Content                                 Target
+==============================  ======================================  ======================
+``6_final.odb``,                closed routed database and its GDS      ``make flow-final``,
+``6_final.gds``                                                         ``make flow-gds``
+``views/*``                     LEF abstract, GDS, netlists, SPEF and   ``make views``
+                                Liberty at SS and FF, SDC of ``func``
+                                and ``shift``, of the closed database
+``eco/7_eco.odb``,              ECO database, GDS, netlist, SPEF with   ``make eco``
+``7_eco.gds``, ``7_eco.v``,     the updated rules, SDC
+``7_eco.spef``, ``7_eco.sdc``
+``eco/views/*``                 the views above, of the ECO database    ``make eco-views``
+==============================  ======================================  ======================
 
 4 Open Items
 ============
