@@ -12,7 +12,7 @@ RTL_FILES    := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open
 SRAM_MODELS  := $(wildcard sram/*.sv)
 UNIT_BENCHES := $(wildcard tb/unit/*_tb.sv)
 
-.PHONY: all lint unit xcheck bench mutants early model model-test ci signoff clean
+.PHONY: all lint unit xcheck bench mutants early model model-test ci signoff signoff-closed signoff-eco clean
 
 all: lint unit model-test
 
@@ -76,16 +76,30 @@ ci: lint model-test xcheck mutants flow-place-global flow-check early
 # -----------------------------------------------------------------------------
 
 # Every stage to GDS, the hand-off views and the update's headroom, then the
-# whole sign-off and the own checks of the closed database, then the late
-# kit update by ECO, its views and checks, and its whole sign-off. Each part
-# runs even when one before it fails, and the target fails if any did.
+# whole sign-off and the own checks of the closed database (signoff-closed),
+# then the late kit update by ECO, its views and checks, and its whole
+# sign-off (signoff-eco). Each part runs even when one before it fails, and
+# the target fails if any did. The two halves are targets of their own, so
+# that each can run in one piece within a working session; signoff-eco takes
+# the closed database that build/ holds, and builds it first if it is
+# missing or out of date.
 SIGNOFF_BUILD = flow-final flow-gds flow-route-image views eco-headroom
 
 signoff:
-	$(MAKE) $(SIGNOFF_BUILD)
 	status=0; \
+	$(MAKE) signoff-closed || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+signoff-closed:
+	status=0; \
+	$(MAKE) $(SIGNOFF_BUILD) || status=1; \
 	signoff run signoff/qid.toml -D flow_out=$(FLOW_OUT) -j $(THREADS) --record --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) -k checks xcheck || status=1; \
+	exit $$status
+
+signoff-eco:
+	status=0; \
 	$(MAKE) -k eco eco-views eco-check || status=1; \
 	signoff run signoff/qid_eco.toml -D flow_out=$(FLOW_OUT) -j $(THREADS) --record --out $(BUILD)/signoff/eco || status=1; \
 	exit $$status
