@@ -75,15 +75,18 @@ ci: lint model-test xcheck mutants flow-place-global flow-check early
 # Full sign-off
 # -----------------------------------------------------------------------------
 
-# Every stage to GDS, the hand-off views and the update's headroom, then the
-# whole sign-off and the own checks of the closed database (signoff-closed),
-# then the late kit update by ECO, its views and checks, and its whole
-# sign-off (signoff-eco). Each part runs even when one before it fails, and
-# the target fails if any did. The two halves are targets of their own, so
-# that each can run in one piece within a working session; signoff-eco takes
-# the closed database that build/ holds, and builds it first if it is
-# missing or out of date.
-SIGNOFF_BUILD = flow-final flow-gds flow-route-image views eco-headroom
+# Every stage to GDS, then the whole sign-off of the closed database, with
+# its stage reports, hand-off views, the update's headroom, the routed
+# picture and the own checks made beside it (signoff-closed); then the late
+# kit update by ECO, its views and checks, and its whole sign-off
+# (signoff-eco). The closed half stops when its final database or GDS can't
+# be built; past that, each part runs even when another fails, and the
+# target fails if any did. The two halves are targets of their own, so that
+# each can run in one piece within a working session; signoff-eco takes the
+# closed database that build/ holds, and builds it first if it is missing or
+# out of date. The sign-off reads only the synthesized netlist, the final
+# database and its GDS, so it starts as soon as they are written.
+SIGNOFF_BUILD = flow-final flow-route-image views eco-headroom
 
 signoff:
 	status=0; \
@@ -92,10 +95,13 @@ signoff:
 	exit $$status
 
 signoff-closed:
+	$(MAKE) $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds
 	status=0; \
-	$(MAKE) $(SIGNOFF_BUILD) || status=1; \
-	signoff run signoff/qid.toml -D flow_out=$(FLOW_OUT) -j $(THREADS) --record --out $(BUILD)/signoff/full || status=1; \
-	$(MAKE) -k checks xcheck || status=1; \
+	signoff run signoff/qid.toml -D flow_out=$(FLOW_OUT) -j $(THREADS) --record --out $(BUILD)/signoff/full \
+	  > $(BUILD)/signoff_closed.log 2>&1 & run=$$!; \
+	$(MAKE) -k $(SIGNOFF_BUILD) checks xcheck || status=1; \
+	wait $$run || status=1; \
+	tail -n 40 $(BUILD)/signoff_closed.log; \
 	exit $$status
 
 signoff-eco:

@@ -559,7 +559,11 @@ taps, shift-mode hold repair, global routing with repair, filler cells and
 detailed routing, repair on the routed database's extraction with the block
 routed again, a Vt ECO on the new extraction that moves no wire, the M7
 straps over the macros and at the ends of the core straps, and the final
-database with its netlist, DEF, SDC and GDS.
+database with its netlist, DEF, SDC and GDS. With ``GRT_SLEW=yes
+ROUTE_REPAIR=no`` a second repair on the final global routes takes the place
+of the repair on the routed database (section 8.2); that combination has
+been judged at global routing only, and the release 1.0 databases were
+built without it.
 ``make views`` writes the hand-off views and ``make eco-headroom`` times the
 final database under the late kit update.
 
@@ -601,6 +605,19 @@ three times their estimated slew. So every net with a pin over 240 ps, three qua
 limit, on the extraction is buffered to 30 um of wire before routing, and
 the Vt ECO after routing gives the driver of any pin within 5% of the limit
 its SLVT twin.
+
+The repair on the global routes is timed on the estimate of the first
+global route, and the block is then routed again globally, so the nets that
+the new routes lengthen are not timed on them. On the release 1.0 databases
+the estimate of the final global route foretold the first detailed route's
+extraction well: the 11 nets over 320 ps on that extraction were between 278
+and 416 ps on it, and 239 of the 288 nets over 240 ps were over 220 ps.
+``flow/global_route_slew.tcl`` (``GRT_SLEW=yes``) therefore repairs slew to
+70% of the limit, setup to a 10 ps margin and by SLVT to 35 ps, and hold on
+the estimate of the final global route, and routes the changed nets again by
+the incremental global route, which would let the flow drop the second
+detailed route (``ROUTE_REPAIR=no``). A full global route after the repair
+moved the other nets' routes and left more nets over the limit than before.
 
 The power grid generator ends each core M7 strap at the edge of its last
 via array, which leaves the end cut of a 1.6 um V7 array 4 nm inside the

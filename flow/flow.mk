@@ -8,17 +8,34 @@ QID_RTL      ?= rtl/qid_pkg.sv $(filter-out rtl/qid_pkg.sv,$(sort $(wildcard rtl
 
 OPENROAD      = openroad -exit -no_init -threads $(FLOW_THREADS)
 
-# The final database is taken after the repair on the routed database, its
-# Vt ECO on the extraction and the grid's fill over the macros, or straight
-# from detailed routing with ROUTE_REPAIR=no
+# The final database is taken after the Vt ECO on the routed database's
+# extraction and the grid's fill over the macros. The Vt ECO works on the
+# repair on the routed database, which routes the block a second time (about
+# 100 minutes, R14), or with ROUTE_REPAIR=no on the first detailed route.
+# The release 1.0 databases were built with the repair and without GRT_SLEW.
+# GRT_SLEW=yes ROUTE_REPAIR=no repairs slews on the final global routes
+# instead, the cause that the repair on the routed database was added for
+# (R18); that combination has been judged at global routing only.
 ROUTE_REPAIR ?= yes
 ifeq ($(ROUTE_REPAIR),yes)
+ROUTED_DB        = $(FLOW_OUT)/5_3_route_repair.odb
+ROUTED_STAMP     = $(FLOW_STAMPS)/route_repair
+else
+ROUTED_DB        = $(FLOW_OUT)/5_route.odb
+ROUTED_STAMP     = $(FLOW_STAMPS)/route
+endif
+# With GRT_SLEW=yes a second repair on the final global routes
+# (flow/global_route_slew.tcl) comes between global and detailed routing
+GRT_SLEW ?= no
+ifeq ($(GRT_SLEW),yes)
+GRT_DB           = $(FLOW_OUT)/5_1_grt_slew.odb
+GRT_STAMP        = $(FLOW_STAMPS)/grt_slew
+else
+GRT_DB           = $(FLOW_OUT)/5_1_grt.odb
+GRT_STAMP        = $(FLOW_STAMPS)/grt
+endif
 FINAL_FROM       = $(FLOW_OUT)/5_5_grid_fill.odb
 FINAL_FROM_STAMP = $(FLOW_OUT)/stamps/grid_fill
-else
-FINAL_FROM       = $(FLOW_OUT)/5_route.odb
-FINAL_FROM_STAMP = $(FLOW_OUT)/stamps/route
-endif
 OPENROAD_PY   = openroad -python -exit
 
 # Detailed routing takes up to 31 GB, so every stage that routes in detail
@@ -31,7 +48,7 @@ CORNER_SCRIPTS = flow/settings.tcl flow/read_corners.tcl flow/checks.tcl flow/co
 
 export QID_RTL
 
-.PHONY: flow-synth flow-floorplan flow-place-global flow-place-detail flow-cts flow-global-route flow-route flow-route-repair flow-route-eco flow-grid-fill flow-final flow-gds
+.PHONY: flow-synth flow-floorplan flow-place-global flow-place-detail flow-cts flow-global-route flow-grt-slew flow-route flow-route-repair flow-route-eco flow-grid-fill flow-final flow-gds
 .PHONY: flow-check flow-ir flow-image flow-route-image flow-clean flow-force
 
 flow-synth:        $(FLOW_OUT)/1_synth.v
@@ -40,6 +57,7 @@ flow-place-global: $(FLOW_OUT)/3_place_global.odb $(FLOW_OUT)/reports/place_glob
 flow-place-detail: $(FLOW_OUT)/3_place_detail.odb $(FLOW_OUT)/reports/place_detail_timing.txt
 flow-cts:          $(FLOW_OUT)/4_cts.odb $(FLOW_OUT)/reports/cts_timing.txt $(FLOW_OUT)/reports/clock_report.txt
 flow-global-route: $(FLOW_OUT)/5_1_grt.odb $(FLOW_OUT)/reports/grt_timing.txt
+flow-grt-slew:     $(FLOW_OUT)/5_1_grt_slew.odb
 flow-route:        $(FLOW_OUT)/5_route.odb
 flow-route-repair: $(FLOW_OUT)/5_3_route_repair.odb
 flow-route-eco:    $(FLOW_OUT)/5_4_route_eco.odb
@@ -93,11 +111,13 @@ $(FLOW_STAMPS)/cts:          $(FLOW_STAMPS)/cts_taps flow/cts_shift.tcl constrai
 	$(flow_stamp)
 $(FLOW_STAMPS)/grt:          $(FLOW_STAMPS)/cts flow/global_route.tcl constraints/qid_func.sdc $(CORNER_SCRIPTS) flow-force
 	$(flow_stamp)
-$(FLOW_STAMPS)/route:        $(FLOW_STAMPS)/grt flow/route.tcl $(CORNER_SCRIPTS) flow-force
+$(FLOW_STAMPS)/grt_slew:     $(FLOW_STAMPS)/grt flow/global_route_slew.tcl flow/vt_swap.tcl constraints/qid_func.sdc $(CORNER_SCRIPTS) flow-force
+	$(flow_stamp)
+$(FLOW_STAMPS)/route:        $(GRT_STAMP) flow/route.tcl $(CORNER_SCRIPTS) flow-force
 	$(flow_stamp)
 $(FLOW_STAMPS)/route_repair: $(FLOW_STAMPS)/route flow/route_repair.tcl flow/route_cleanup.tcl flow/vt_swap.tcl constraints/qid_func.sdc $(CORNER_SCRIPTS) flow-force
 	$(flow_stamp)
-$(FLOW_STAMPS)/route_eco:    $(FLOW_STAMPS)/route_repair flow/route_eco.tcl flow/extract.tcl flow/vt_swap.tcl constraints/qid_func.sdc $(CORNER_SCRIPTS) flow-force
+$(FLOW_STAMPS)/route_eco:    $(ROUTED_STAMP) flow/route_eco.tcl flow/extract.tcl flow/vt_swap.tcl constraints/qid_func.sdc $(CORNER_SCRIPTS) flow-force
 	$(flow_stamp)
 $(FLOW_STAMPS)/grid_fill:    $(FLOW_STAMPS)/route_eco flow/grid_fill.py flow-force
 	$(flow_stamp)
@@ -195,8 +215,11 @@ $(FLOW_OUT)/5_1_grt.odb: $(FLOW_STAMPS)/grt | $(FLOW_OUT)/4_cts.odb
 $(FLOW_OUT)/reports/grt_timing.txt: $(FLOW_STAMPS)/stage_grt | $(FLOW_OUT)/5_1_grt.odb
 	$(FLOW_ENV) STAGE_INPUT=$(FLOW_OUT)/5_1_grt.odb STAGE=grt PARASITICS=global_routing $(OPENROAD) -log $(FLOW_OUT)/5_1_grt_report.log flow/stage_report.tcl
 
-$(FLOW_OUT)/5_route.odb: $(FLOW_STAMPS)/route | $(FLOW_OUT)/5_1_grt.odb
-	$(FLOW_ENV) STAGE_INPUT=$(FLOW_OUT)/5_1_grt.odb STAGE_OUTPUT=$@ flock $(ROUTER_LOCK) $(OPENROAD) -log $(FLOW_OUT)/5_2_route.log flow/route.tcl
+$(FLOW_OUT)/5_1_grt_slew.odb: $(FLOW_STAMPS)/grt_slew | $(FLOW_OUT)/5_1_grt.odb
+	$(FLOW_ENV) STAGE_INPUT=$(FLOW_OUT)/5_1_grt.odb STAGE_OUTPUT=$@ $(OPENROAD) -log $(FLOW_OUT)/5_1_grt_slew.log flow/global_route_slew.tcl
+
+$(FLOW_OUT)/5_route.odb: $(FLOW_STAMPS)/route | $(GRT_DB)
+	$(FLOW_ENV) STAGE_INPUT=$(GRT_DB) STAGE_OUTPUT=$@ flock $(ROUTER_LOCK) $(OPENROAD) -log $(FLOW_OUT)/5_2_route.log flow/route.tcl
 
 # Timing repair on extracted wiring, and the changed nets routed again
 $(FLOW_OUT)/5_3_route_repair.odb: $(FLOW_STAMPS)/route_repair | $(FLOW_OUT)/5_route.odb
@@ -204,9 +227,9 @@ $(FLOW_OUT)/5_3_route_repair.odb: $(FLOW_STAMPS)/route_repair | $(FLOW_OUT)/5_ro
 
 # Setup ECO by Vt on the extraction of the routed database, made in a
 # session of its own; no pin or wire moves
-$(FLOW_OUT)/5_4_route_eco.odb: $(FLOW_STAMPS)/route_eco | $(FLOW_OUT)/5_3_route_repair.odb
-	$(FLOW_ENV) STAGE_INPUT=$(FLOW_OUT)/5_3_route_repair.odb SPEF=$(FLOW_OUT)/5_4_before_eco.spef $(OPENROAD) -log $(FLOW_OUT)/5_4_extract.log flow/extract.tcl
-	$(FLOW_ENV) STAGE_INPUT=$(FLOW_OUT)/5_3_route_repair.odb SPEF=$(FLOW_OUT)/5_4_before_eco.spef STAGE_OUTPUT=$@ $(OPENROAD) -log $(FLOW_OUT)/5_4_route_eco.log flow/route_eco.tcl
+$(FLOW_OUT)/5_4_route_eco.odb: $(FLOW_STAMPS)/route_eco | $(ROUTED_DB)
+	$(FLOW_ENV) STAGE_INPUT=$(ROUTED_DB) SPEF=$(FLOW_OUT)/5_4_before_eco.spef $(OPENROAD) -log $(FLOW_OUT)/5_4_extract.log flow/extract.tcl
+	$(FLOW_ENV) STAGE_INPUT=$(ROUTED_DB) SPEF=$(FLOW_OUT)/5_4_before_eco.spef STAGE_OUTPUT=$@ $(OPENROAD) -log $(FLOW_OUT)/5_4_route_eco.log flow/route_eco.tcl
 
 # M7 straps over the macros on the tracks that routing left free
 $(FLOW_OUT)/5_5_grid_fill.odb: $(FLOW_STAMPS)/grid_fill | $(FLOW_OUT)/5_4_route_eco.odb
