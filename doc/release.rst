@@ -88,3 +88,18 @@ README too.
   specification's estimate of about 52,000.
 - The design's known weakness in the received-range pool and the testbench's
   limits are given in *qid Verification Plan*, section 3.
+
+5 After the Release
+===================
+
+Run R18 (commit ``ae2866d``, which leaves every stage script of ``a0a2d23``
+unchanged and splits ``make signoff`` into ``make signoff-closed`` and
+``make signoff-eco``) ran ``make signoff-eco`` in one piece from a clean
+checkout, with the closed database's stages current in the build folder and
+the ECO's outputs removed. It rebuilt the ECO database byte for byte as
+above (DEF, netlist and SDC equal; the SPEF and GDS differ only in their
+time stamps), and its whole ``signoff run signoff/qid_eco.toml --record``
+gave ``SIGNOFF PASS`` with figures equal to the recorded ones. This answers
+the second open item above and half of the first; ``make signoff-closed``
+in one piece is still open (about 7.2 hours by its stage times).
+

@@ -512,17 +512,17 @@ The grid is sized from the current that the block draws on the workload,
 listed in the following table. M8 and M9 carry nothing else and are the
 block's power pins.
 
-=====  =========  ==========  ==========  ==========================================
-Layer  Direction  Width (um)  Pitch (um)  Placement
-=====  =========  ==========  ==========  ==========================================
-M1     rows       0.018       0.54        cell rails
-M2     rows       0.018       0.54        over the M1 rails
-M5     vertical   0.12        5.4         VDD and VSS side by side
-M6     horizontal 0.288       5.4         VDD and VSS half a pitch apart
-M7     vertical   0.032       5.376       one track, on free tracks only
-M8     horizontal 1.6         5.4         centred over the M6 strap of its rail
-M9     vertical   1.6         5.4         VDD and VSS half a pitch apart
-=====  =========  ==========  ==========  ==========================================
+=====  ==========  ==========  ==========  ==========================================
+Layer  Direction   Width (um)  Pitch (um)  Placement
+=====  ==========  ==========  ==========  ==========================================
+M1     rows        0.018       0.54        cell rails
+M2     rows        0.018       0.54        over the M1 rails
+M5     vertical    0.12        5.4         VDD and VSS side by side
+M6     horizontal  0.288       5.4         VDD and VSS half a pitch apart
+M7     vertical    0.032       5.376       one track, on free tracks only
+M8     horizontal  1.6         5.4         centred over the M6 strap of its rail
+M9     vertical    1.6         5.4         VDD and VSS half a pitch apart
+=====  ==========  ==========  ==========  ==========================================
 
 M8 and M9 are as wide as the rule deck's 2 um maximum and 1 um spacing of wide
 metal allow at this pitch, since both layers read 0.4 ohm a square and the

@@ -180,6 +180,17 @@ derate, so every figure here is an estimate.
      - 0
      - 133,633
      - 15,813
+   * - :doc:`r18_one_piece_eco_and_flow_time`
+     - ``make signoff-eco`` in one piece, whole recorded sign-off of the ECO
+       database, SIGNOFF PASS; second repair on the final global routes,
+       judged at global routing
+     - +2.8 (ECO, updated capacitance); -55.7 (global route estimate)
+     - 0; -0.359
+     - 5.8 (FF); 10.0 (FF, estimate)
+     - 0; none reported by the incremental route
+     - 0; not run
+     - 133,633; 133,748
+     - 15,813; n/a
 
 The bench, mutant and model runs that decided the RTL are recorded in
 :doc:`r04_bench_and_mutants`.

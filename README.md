@@ -29,9 +29,11 @@ beyond the replacements. The ECO database had `SIGNOFF PASS` from the whole
 `signoff run signoff/qid_eco.toml --release` (30 checks passed, run R17 at
 commit `a0a2d23`, [R17](runs/r17_eco_route_fix_and_release.rst)), setup at
 SS +2.8 ps and hold at FF +5.8 ps under the updated capacitance among them.
-Its recorded figures in `runs/signoff.csv` come from R16's whole run of the
-same database before one net was routed again, and the release run's figures
-lay within the record's bounds. The release notes are in
+At R18 `make signoff-eco` ran in one piece from a clean checkout (commit
+`ae2866d`), rebuilt the ECO database byte for byte as R17's, and its whole
+`signoff run signoff/qid_eco.toml --record` gave `SIGNOFF PASS` (29 checks)
+and recorded figures equal to those in `runs/signoff.csv`
+([R18](runs/r18_one_piece_eco_and_flow_time.rst)). The release notes are in
 [doc/release.rst](doc/release.rst).
 
 | Class | R07 miss | R13 whole run (scripts of `60a3c6d`) | R14 and R15 whole runs (scripts of `7302fbb`) |
@@ -67,7 +69,7 @@ largest process 16.5 GB), and its figures equal R14's in `runs/signoff.csv`.
 | Static IR drop | 2.5% per rail | 1.779% VDD, 1.579% VSS (R15 whole run) | sign-off `ir` |
 | DRC, LVS | clean | LVS pass; DRC no judged marker (R15 whole run) | sign-off `drc`, `lvs` |
 | Scan | 16 chains, shift at 100 MHz | 16 chains shift on the R14 final netlist | `make check-scan` |
-| Late kit update | no banned cell, at most 5% changed, sign-off as the closed database | ECO database (R17, scripts of `a0a2d23`): 0 of 8,513 banned instances left, 380 further changes (0.28%) by `make eco-check`; whole `--release` sign-off run at `a0a2d23`: `SIGNOFF PASS`, setup at SS under the updated capacitance +2.8 ps, hold at FF +5.8 ps, IR 1.786% VDD and 1.586% VSS, 0 slew or capacitance misses, 0 routing violations, power 185.2 mW | [R16](runs/r16_eco_clock_leaf_and_signoff.rst), [R17](runs/r17_eco_route_fix_and_release.rst), [doc/eco.rst](doc/eco.rst) |
+| Late kit update | no banned cell, at most 5% changed, sign-off as the closed database | ECO database (R17, scripts of `a0a2d23`): 0 of 8,513 banned instances left, 380 further changes (0.28%) by `make eco-check`; whole `--release` sign-off run at `a0a2d23`: `SIGNOFF PASS`, setup at SS under the updated capacitance +2.8 ps, hold at FF +5.8 ps, IR 1.786% VDD and 1.586% VSS, 0 slew or capacitance misses, 0 routing violations, power 185.2 mW; the same figures from the whole `--record` run of `make signoff-eco` in one piece at `ae2866d` (R18) | [R16](runs/r16_eco_clock_leaf_and_signoff.rst), [R17](runs/r17_eco_route_fix_and_release.rst), [R18](runs/r18_one_piece_eco_and_flow_time.rst), [doc/eco.rst](doc/eco.rst) |
 
 Closed: the RTL (frozen), the testbench with twelve runs, mutants and
 coverage, the protocol and reference models, constraints for `func` and
@@ -79,15 +81,18 @@ closed database at R14, the hand-off views of the closed database were built
 (`make views`), and the update's capacitance check passed on it (`make
 kit-update-check`, R15). On the ECO database of R17 `make eco-check` and
 `make eco-check-selftest` passed and the views were built again (`make
-eco-views`).
+eco-views`); at R18 `make signoff-eco` rebuilt them in one piece, with
+`make eco-check` passing again.
 
-Open: `make signoff` and `make eco` in one piece from a clean checkout,
-which have never run, since the flow from synthesis (global routing with its
-repair alone took about 120 minutes at R12), the ECO and the two sign-off
-runs together take longer than one working session (R17's `make eco`
-carried the repair and Vt steps over from R16 and ran the wiring step on);
-a recorded whole run of the ECO database after its wiring step (R17's was
-killed for memory beside the release run); the register skew at SS, over the 50 ps aimed at
+Open: `make signoff-closed` (and so `make signoff`) in one piece from a
+clean checkout, which has never run: from the stage times it takes about
+7.2 hours, more than a working session allows (`make signoff-eco` ran in one
+piece at R18 in 303 minutes). The flow option `GRT_SLEW=yes
+ROUTE_REPAIR=no`, which would save the second detailed route (about 100
+minutes), cut the nets over the slew limit on the final global route from 12
+to 1, but setup at SS there reads -55.7 ps on 16 endpoints, and it has not
+been routed in detail or signed off ([R18](runs/r18_one_piece_eco_and_flow_time.rst)).
+Also open: the register skew at SS, over the 50 ps aimed at
 (the sign-off's `clock_skew_ns`: 66.5 ps on the closed database, 67.8 ps on
 the ECO database); the flow's stage reports, which
 give the first path group's slack, not the worst, when no path fails
@@ -132,15 +137,26 @@ commit `00c2017`, before coverage and the twelfth bench run joined it; the
 mutant and coverage run alone took 29 minutes at three threads beside the
 flow at commit `abb2c6f`.
 
-`make signoff` builds every stage to GDS (with the repair on the routed
-database, its Vt ECO and the M7 fill), the hand-off views (`make views`),
-the update's headroom (`make eco-headroom`) and the routed picture, then
-runs the whole `signoff run --record` and the own checks (`make checks
-xcheck`), then the ECO (`make eco`), its views and checks and its whole
-sign-off run. It has not yet run in one piece. The flow's stages run at 14
-threads (`FLOW_THREADS`), the count at which R12 to R14 ran. At R12 the
+`make signoff` runs its two halves, `make signoff-closed` and `make
+signoff-eco`. `signoff-closed` builds every stage to GDS (with the repair on
+the routed database, its Vt ECO and the M7 fill), then starts the whole
+`signoff run signoff/qid.toml --record` and makes beside it the final stage
+reports, the hand-off views (`make views`), the update's headroom (`make
+eco-headroom`), the routed picture and the own checks (`make checks
+xcheck`). `signoff-eco` makes the ECO (`make eco`), its views and checks,
+and runs the whole `signoff run signoff/qid_eco.toml --record`; it takes the
+closed database that `build/` holds and builds it first if that is missing
+or out of date. `make signoff-eco` ran in one piece at R18 (commit
+`ae2866d`, seven jobs, a clean checkout with the closed stages current in
+`build/` and the ECO's outputs removed): 303 minutes, the ECO's steps 134
+of them, its views and checks 16 and the sign-off run 154, largest process
+32.5 GB, `SIGNOFF PASS`.
+`make signoff-closed` has not run in one piece: from the stage times it
+takes about 7.2 hours ([R18](runs/r18_one_piece_eco_and_flow_time.rst)),
+more than a working session allows. The flow's stages run at 14
+threads (`FLOW_THREADS`), the count at which R12 to R18 ran. At R12 the
 clock trees took about 20 minutes, global routing with its repair about
-120 and detailed routing 66. At R14 the repair on the routed database,
+120 (67.5 alone at four threads, R18) and detailed routing 66. At R14 the repair on the routed database,
 which routes the block again, took 100 minutes (its detailed routing 77),
 the Vt ECO with its extraction about 10, and the M7 fill, the final
 database and its GDS about 5. The whole sign-off run took 146 minutes at
@@ -173,6 +189,13 @@ ECO's own checks, in [doc/eco.rst](doc/eco.rst)), and the flow
 stages `make flow-place-detail`, `flow-cts`, `flow-global-route`,
 `flow-route`, `flow-route-repair`, `flow-final`, `flow-gds`. The build
 folder is `build/`, and `FLOW_OUT` moves the flow's part of it.
+`GRT_SLEW=yes` adds a second repair on the final global routes
+(`flow/global_route_slew.tcl`, `make flow-grt-slew`, about 8 minutes, under
+4 GB) and `ROUTE_REPAIR=no` leaves out the repair on the routed database;
+together they would save its second detailed route, but they have been
+judged at global routing only
+([R18](runs/r18_one_piece_eco_and_flow_time.rst)), and the defaults build
+the release 1.0 flow.
 
 ## Documents
 
