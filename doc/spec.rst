@@ -562,8 +562,8 @@ straps over the macros and at the ends of the core straps, and the final
 database with its netlist, DEF, SDC and GDS. With ``GRT_SLEW=yes
 ROUTE_REPAIR=no`` a second repair on the final global routes takes the place
 of the repair on the routed database (section 8.2); that combination has
-been judged at global routing only, and the release 1.0 databases were
-built without it.
+been routed once to a final database (R18) but not signed off, and the
+release 1.0 databases were built without it.
 ``make views`` writes the hand-off views and ``make eco-headroom`` times the
 final database under the late kit update.
 

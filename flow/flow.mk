@@ -15,7 +15,8 @@ OPENROAD      = openroad -exit -no_init -threads $(FLOW_THREADS)
 # The release 1.0 databases were built with the repair and without GRT_SLEW.
 # GRT_SLEW=yes ROUTE_REPAIR=no repairs slews on the final global routes
 # instead, the cause that the repair on the routed database was added for
-# (R18); that combination has been judged at global routing only.
+# (R18); that combination has been routed once to a final database (R18),
+# not signed off.
 ROUTE_REPAIR ?= yes
 ifeq ($(ROUTE_REPAIR),yes)
 ROUTED_DB        = $(FLOW_OUT)/5_3_route_repair.odb

@@ -183,12 +183,12 @@ derate, so every figure here is an estimate.
    * - :doc:`r18_one_piece_eco_and_flow_time`
      - ``make signoff-eco`` in one piece, whole recorded sign-off of the ECO
        database, SIGNOFF PASS; second repair on the final global routes,
-       judged at global routing
-     - +2.8 (ECO, updated capacitance); -55.7 (global route estimate)
-     - 0; -0.359
-     - 5.8 (FF); 10.0 (FF, estimate)
+       routed to a final database (flow timing, not signed off)
+     - +2.8 (ECO, updated capacitance); +33.5 (option, final)
+     - 0; 0
+     - 5.8 (FF); 0.6 (FF, option, final)
      - 0; none reported by the incremental route
-     - 0; not run
+     - 0; 0 router violations
      - 133,633; 133,748
      - 15,813; n/a
 

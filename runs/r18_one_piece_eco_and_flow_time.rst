@@ -253,23 +253,55 @@ and the estimate of the route put it at -55.7 ps. Up to release 1.0 the
 repair on the routed database brought the first detailed route's -60.0 ps
 to -18.1 ps before the Vt ECO, and the Vt ECO, which also gives the flops at
 both ends of a short path their SLVT twin, took it to +32.1 ps at sign-off.
-Whether the Vt ECO alone closes -55.7 ps is not known: the stage has not
-been routed in detail. That, a whole sign-off of the result, and the one
-pin left over 320 ps are the next steps; the routing could not run in this
-session beside the ECO's sign-off run, which holds up to 20 GB.
+Whether the Vt ECO alone closes it was then tried by routing the option
+in detail (next section).
 
 ``GRT_SLEW=yes`` runs the stage (``make flow-grt-slew``) and
 ``ROUTE_REPAIR=no`` leaves out the repair on the routed database, so that
 the Vt ECO takes the first detailed route. Neither is the default; the
 defaults build the release 1.0 flow, stamp for stamp.
 
+Detailed routing of the option
+------------------------------
+
+After the work above had landed, ``make FLOW_OUT=build/flow_next GRT_SLEW=yes
+ROUTE_REPAIR=no flow-final`` ran at commit ``6f942ce`` on the same global
+routing database, alone on the machine: 100 minutes from the slew stage to
+the final reports, largest process 26.3 GB. The slew stage, run again, wrote
+a database byte for byte equal to the one judged above. Detailed routing
+took 67 minutes (peak 25.7 GB) and ended with 0 violations (49,563 after
+its first iteration, as at R12). The flow's own timing, on extraction with
+the kit's rules:
+
+.. code-block:: text
+
+   database                            setup SS     hold SS   hold FF   pins over 320 ps
+   first detailed route (extraction)   -15.7 ps     +10.7 ps  +0.5 ps   none near the limit
+   final (after the Vt ECO)            +33.5 ps     +10.7 ps  +0.6 ps   0
+   release 1.0 final database          +32.1 ps     +19.2 ps  +5.3 ps   0
+
+The first detailed route read -15.7 ps on 5 endpoints, where release 1.0's
+read -60.0 ps on 60, and no pin was within 5% of the slew limit. The Vt ECO
+gave 224 cells and 15 flops their SLVT twin (5,318 of 133,555 cells SLVT,
+4.0%) and kept one flop for hold. Setup SS is the worst slack of the
+``clk`` group in ``final_setup_slow.rpt``; the summary line of
+``final_timing.txt`` gives the first path group's slack (+162.3 ps),
+the reporting weakness listed above. Hold at FF is +0.6 ps against
+release 1.0's +5.3 ps, a thin margin that the sign-off has not judged.
+
+With this option the closed half would take about 13 + 20 + 68 + 8 + 67 +
+15 minutes to the final database, about 3.2 hours, and with the sign-off
+run about 5.8 hours. Neither ``make signoff-closed`` in one piece nor a
+sign-off run of this database has been run; the defaults still build the
+release 1.0 flow.
+
 Not run
 -------
 
 - ``make signoff-closed`` in one piece: not run; by the stage times above
   it takes about 7.2 hours with the repair on the routed database.
-- Detailed routing, the Vt ECO, the final database and any sign-off of the
-  ``GRT_SLEW=yes ROUTE_REPAIR=no`` flow: not run.
+- Any sign-off of the ``GRT_SLEW=yes ROUTE_REPAIR=no`` final database, its
+  views, headroom under the kit's update and the ECO on it: not run.
 - The flow's stage reports still give the first path group's slack when no
   path fails (``flow/corner_reports.tcl``); the stage reports of R18 all
   had failing setup paths, so their WNS is the worst, but the first path

@@ -90,8 +90,11 @@ clean checkout, which has never run: from the stage times it takes about
 piece at R18 in 303 minutes). The flow option `GRT_SLEW=yes
 ROUTE_REPAIR=no`, which would save the second detailed route (about 100
 minutes), cut the nets over the slew limit on the final global route from 12
-to 1, but setup at SS there reads -55.7 ps on 16 endpoints, and it has not
-been routed in detail or signed off ([R18](runs/r18_one_piece_eco_and_flow_time.rst)).
+to 1; routed in detail (0 violations) and through the Vt ECO, its final
+database reads setup at SS +33.5 ps, hold at FF +0.6 ps and no slew miss in
+the flow's own timing, and the closed half would take about 5.8 hours with
+it, but it has not been signed off and is not the default
+([R18](runs/r18_one_piece_eco_and_flow_time.rst)).
 Also open: the register skew at SS, over the 50 ps aimed at
 (the sign-off's `clock_skew_ns`: 66.5 ps on the closed database, 67.8 ps on
 the ECO database); the flow's stage reports, which
@@ -192,8 +195,8 @@ folder is `build/`, and `FLOW_OUT` moves the flow's part of it.
 `GRT_SLEW=yes` adds a second repair on the final global routes
 (`flow/global_route_slew.tcl`, `make flow-grt-slew`, about 8 minutes, under
 4 GB) and `ROUTE_REPAIR=no` leaves out the repair on the routed database;
-together they would save its second detailed route, but they have been
-judged at global routing only
+together they save its second detailed route; routed once to a final
+database, not signed off
 ([R18](runs/r18_one_piece_eco_and_flow_time.rst)), and the defaults build
 the release 1.0 flow.
 
