@@ -14,9 +14,17 @@ proc corner_slack {corner side} {
     set total [expr {$total + $slack}]
     incr failing
   }
+  # With no failing path, the worst path of every path group is looked at
+  # (the first group's path alone need not be the worst)
   if {!$failing} {
-    set path_end [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] 0]
-    set worst [expr {[llength $path_end] ? [get_property $path_end slack] : 0.0}]
+    set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 \
+                 -endpoint_path_count 1]
+    if {![llength $paths]} {
+      error "corner_slack: no timed path at $corner ($side)"
+    }
+    foreach path_end $paths {
+      set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
   }
   return [list $worst $total $failing]
 }
@@ -73,14 +81,14 @@ proc write_corner_timing {stage} {
   close $summary
 }
 
-# Worst paths of each corner and check, and the limits of slew, load and fanout
+# Worst paths of each corner and check (worst first, across path groups), and the limits of slew, load and fanout
 proc report_stage_paths {stage} {
   global reports
   foreach corner {slow fast} {
-    report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded \
-      -fields {slew cap fanout} -digits 1 > $reports/${stage}_setup_$corner.rpt
-    report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded \
-      -fields {slew cap fanout} -digits 1 > $reports/${stage}_hold_$corner.rpt
+    report_checks -path_delay max -scenes $corner -group_path_count 5 -sort_by_slack \
+      -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/${stage}_setup_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -sort_by_slack \
+      -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/${stage}_hold_$corner.rpt
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
 }

@@ -9,15 +9,13 @@ QID_RTL      ?= rtl/qid_pkg.sv $(filter-out rtl/qid_pkg.sv,$(sort $(wildcard rtl
 OPENROAD      = openroad -exit -no_init -threads $(FLOW_THREADS)
 
 # The final database is taken after the Vt ECO on the routed database's
-# extraction and the grid's fill over the macros. The Vt ECO works on the
-# repair on the routed database, which routes the block a second time (about
-# 100 minutes, R14), or with ROUTE_REPAIR=no on the first detailed route.
-# The release 1.0 databases were built with the repair and without GRT_SLEW.
-# GRT_SLEW=yes ROUTE_REPAIR=no repairs slews on the final global routes
-# instead, the cause that the repair on the routed database was added for
-# (R18); that combination has been routed once to a final database (R18),
-# not signed off.
-ROUTE_REPAIR ?= yes
+# extraction and the grid's fill over the macros. By default the Vt ECO works
+# on the first detailed route, and slews are repaired on the final global
+# routes (GRT_SLEW=yes, flow/global_route_slew.tcl), the cause that a repair
+# on the routed database had been added for (R18). ROUTE_REPAIR=yes
+# GRT_SLEW=no builds the release 1.0 flow, whose repair on the routed
+# database routes the block a second time (about 100 minutes, R14).
+ROUTE_REPAIR ?= no
 ifeq ($(ROUTE_REPAIR),yes)
 ROUTED_DB        = $(FLOW_OUT)/5_3_route_repair.odb
 ROUTED_STAMP     = $(FLOW_STAMPS)/route_repair
@@ -27,7 +25,7 @@ ROUTED_STAMP     = $(FLOW_STAMPS)/route
 endif
 # With GRT_SLEW=yes a second repair on the final global routes
 # (flow/global_route_slew.tcl) comes between global and detailed routing
-GRT_SLEW ?= no
+GRT_SLEW ?= yes
 ifeq ($(GRT_SLEW),yes)
 GRT_DB           = $(FLOW_OUT)/5_1_grt_slew.odb
 GRT_STAMP        = $(FLOW_STAMPS)/grt_slew
