@@ -555,15 +555,17 @@ The block is implemented flat by the project's own OpenROAD stages under make
 is rebuilt when the content of its scripts or inputs changes. The stages are
 synthesis, floorplan, macro and pin placement, scan flop swap, power grid,
 global placement, scan stitching, detailed placement, clock trees, SRAM clock
-taps, shift-mode hold repair, global routing with repair, filler cells and
-detailed routing, repair on the routed database's extraction with the block
-routed again, a Vt ECO on the new extraction that moves no wire, the M7
+taps, shift-mode hold repair, global routing with repair, a second repair
+on the final global routes (section 8.2), filler cells and detailed routing,
+a Vt ECO on the routed database's extraction that moves no wire, the M7
 straps over the macros and at the ends of the core straps, and the final
-database with its netlist, DEF, SDC and GDS. With ``GRT_SLEW=yes
-ROUTE_REPAIR=no`` a second repair on the final global routes takes the place
-of the repair on the routed database (section 8.2); that combination has
-been routed once to a final database (R18) but not signed off, and the
-release 1.0 databases were built without it.
+database with its netlist, DEF, SDC and GDS. The release 1.0 databases were
+built by the flow as it stood then (``GRT_SLEW=no ROUTE_REPAIR=yes``): no
+second repair on the global routes, and a repair on the routed database's
+extraction with the block routed again before the Vt ECO. The present
+default (``GRT_SLEW=yes ROUTE_REPAIR=no``) saves that second detailed
+route; its final database has been judged by parts of the sign-off (R19),
+not by a whole run.
 ``make views`` writes the hand-off views and ``make eco-headroom`` times the
 final database under the late kit update.
 
@@ -615,9 +617,12 @@ and 416 ps on it, and 239 of the 288 nets over 240 ps were over 220 ps.
 ``flow/global_route_slew.tcl`` (``GRT_SLEW=yes``) therefore repairs slew to
 70% of the limit, setup to a 10 ps margin and by SLVT to 35 ps, and hold on
 the estimate of the final global route, and routes the changed nets again by
-the incremental global route, which would let the flow drop the second
-detailed route (``ROUTE_REPAIR=no``). A full global route after the repair
-moved the other nets' routes and left more nets over the limit than before.
+the incremental global route, so that the flow drops the second detailed
+route (``ROUTE_REPAIR=no``, the default). A full global route after the
+repair moved the other nets' routes and left more nets over the limit than
+before. The repair on the routed database described two paragraphs up is
+that of release 1.0, which ``ROUTE_REPAIR=yes`` still runs; the Vt ECO runs
+in both flows.
 
 The power grid generator ends each core M7 strap at the edge of its last
 via array, which leaves the end cut of a 1.6 um V7 array 4 nm inside the

@@ -192,5 +192,17 @@ derate, so every figure here is an estimate.
      - 133,633; 133,748
      - 15,813; n/a
 
+   * - :doc:`r19_option_default_and_partial_signoff`
+     - repair on the final global routes made the default; its final
+       database (R18) judged by ``signoff run --only``
+       slack,electrical,clocks,drc,routing,lvs
+     - +33.5 (sign-off, SS)
+     - 0
+     - 4.0 (FF, sign-off)
+     - n/a (not run again)
+     - pass (166 of 828 windows)
+     - 133,748
+     - n/a
+
 The bench, mutant and model runs that decided the RTL are recorded in
 :doc:`r04_bench_and_mutants`.

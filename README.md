@@ -84,23 +84,34 @@ kit-update-check`, R15). On the ECO database of R17 `make eco-check` and
 eco-views`); at R18 `make signoff-eco` rebuilt them in one piece, with
 `make eco-check` passing again.
 
+Since commit `31c728d` (R19) the flow's defaults are `GRT_SLEW=yes
+ROUTE_REPAIR=no`: slews, setup and hold are repaired once more on the final
+global routes, and the Vt ECO takes the first detailed route, so the
+block is routed in detail once, not twice. The release 1.0 databases above
+were built with `GRT_SLEW=no ROUTE_REPAIR=yes`, which still builds them.
+The defaults' final database, routed at R18 from release 1.0's global
+routing database, passed the sign-off classes that its routing can change
+(`signoff run signoff/qid.toml --only
+slack,electrical,clocks,drc,routing,lvs`, R19 at `31c728d`: setup at SS
++33.5 ps, hold at FF +4.0 ps, 0 slew or capacitance misses; lvs, drc and
+clocks passed too, and the routing class had not ended when this was
+written),
+but it has not had a whole sign-off run
+([R19](runs/r19_option_default_and_partial_signoff.rst)).
+
 Open: `make signoff-closed` (and so `make signoff`) in one piece from a
-clean checkout, which has never run: from the stage times it takes about
-7.2 hours, more than a working session allows (`make signoff-eco` ran in one
-piece at R18 in 303 minutes). The flow option `GRT_SLEW=yes
-ROUTE_REPAIR=no`, which would save the second detailed route (about 100
-minutes), cut the nets over the slew limit on the final global route from 12
-to 1; routed in detail (0 violations) and through the Vt ECO, its final
-database reads setup at SS +33.5 ps, hold at FF +0.6 ps and no slew miss in
-the flow's own timing, and the closed half would take about 5.8 hours with
-it, but it has not been signed off and is not the default
-([R18](runs/r18_one_piece_eco_and_flow_time.rst)).
+clean checkout, which has never run: with the new defaults it takes about
+5.8 hours by the stage times of R18, so it needs a working session of its
+own (`make signoff-eco` ran in one piece at R18 in 303 minutes, on the
+release 1.0 closed database). Until it has run, and `make signoff-eco` after
+it, the signed-off databases are release 1.0's, which the defaults no
+longer build.
 Also open: the register skew at SS, over the 50 ps aimed at
 (the sign-off's `clock_skew_ns`: 66.5 ps on the closed database, 67.8 ps on
-the ECO database); the flow's stage reports, which
-give the first path group's slack, not the worst, when no path fails
-(`flow/corner_reports.tcl`; the headroom and ECO reports no longer depend on
-it); the cell count, twice the planned figure ([R01](runs/r01_synthesis.rst)).
+the ECO database); the cell count, twice the planned figure
+([R01](runs/r01_synthesis.rst)). The flow's stage reports gave the first
+path group's slack when no path failed; since `31c728d` they give the worst
+over every group (R19).
 
 ## RTL freeze
 
@@ -141,8 +152,9 @@ mutant and coverage run alone took 29 minutes at three threads beside the
 flow at commit `abb2c6f`.
 
 `make signoff` runs its two halves, `make signoff-closed` and `make
-signoff-eco`. `signoff-closed` builds every stage to GDS (with the repair on
-the routed database, its Vt ECO and the M7 fill), then starts the whole
+signoff-eco`. `signoff-closed` builds every stage to GDS (with the repair
+on the final global routes, the Vt ECO on the routed database and the M7
+fill), then starts the whole
 `signoff run signoff/qid.toml --record` and makes beside it the final stage
 reports, the hand-off views (`make views`), the update's headroom (`make
 eco-headroom`), the routed picture and the own checks (`make checks
@@ -154,9 +166,10 @@ or out of date. `make signoff-eco` ran in one piece at R18 (commit
 `build/` and the ECO's outputs removed): 303 minutes, the ECO's steps 134
 of them, its views and checks 16 and the sign-off run 154, largest process
 32.5 GB, `SIGNOFF PASS`.
-`make signoff-closed` has not run in one piece: from the stage times it
-takes about 7.2 hours ([R18](runs/r18_one_piece_eco_and_flow_time.rst)),
-more than a working session allows. The flow's stages run at 14
+`make signoff-closed` has not run in one piece: with the release 1.0 flow it
+takes about 7.2 hours, with the present defaults about 5.8
+([R18](runs/r18_one_piece_eco_and_flow_time.rst)), so it needs a session of
+its own. The flow's stages run at 14
 threads (`FLOW_THREADS`), the count at which R12 to R18 ran. At R12 the
 clock trees took about 20 minutes, global routing with its repair about
 120 (67.5 alone at four threads, R18) and detailed routing 66. At R14 the repair on the routed database,
@@ -192,13 +205,13 @@ ECO's own checks, in [doc/eco.rst](doc/eco.rst)), and the flow
 stages `make flow-place-detail`, `flow-cts`, `flow-global-route`,
 `flow-route`, `flow-route-repair`, `flow-final`, `flow-gds`. The build
 folder is `build/`, and `FLOW_OUT` moves the flow's part of it.
-`GRT_SLEW=yes` adds a second repair on the final global routes
-(`flow/global_route_slew.tcl`, `make flow-grt-slew`, about 8 minutes, under
-4 GB) and `ROUTE_REPAIR=no` leaves out the repair on the routed database;
-together they save its second detailed route; routed once to a final
-database, not signed off
-([R18](runs/r18_one_piece_eco_and_flow_time.rst)), and the defaults build
-the release 1.0 flow.
+`GRT_SLEW=yes` (the default) adds a second repair on the final global
+routes (`flow/global_route_slew.tcl`, `make flow-grt-slew`, about 8
+minutes, under 4 GB) and `ROUTE_REPAIR=no` (the default) leaves out the
+repair on the routed database and its second detailed route
+([R18](runs/r18_one_piece_eco_and_flow_time.rst),
+[R19](runs/r19_option_default_and_partial_signoff.rst)); `GRT_SLEW=no
+ROUTE_REPAIR=yes` builds the release 1.0 flow.
 
 ## Documents
 
