@@ -107,8 +107,10 @@ in one piece is still open (about 7.2 hours by its stage times).
 Run R19 (commit ``31c728d``) made the flow option of R18 the default
 (``GRT_SLEW=yes ROUTE_REPAIR=no``), so the flow no longer builds the
 databases of this release by default; ``GRT_SLEW=no ROUTE_REPAIR=yes``
-still does. The option's final database passed the sign-off classes that
-its routing can change (slack, electrical, clocks, drc, routing and lvs, by
-``signoff run --only``), not a whole run. The same commit answers the fourth
+still does. The option's final database passed five of the six sign-off
+classes that its routing can change (slack, electrical, clocks, drc and
+lvs, by ``signoff run --only``) and failed the routing class on six M1
+spacing markers that the router had not reported; it has had no whole run.
+The same commit answers the fourth
 open item above: the stage reports give the worst slack over every path
 group.

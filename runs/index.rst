@@ -200,7 +200,7 @@ derate, so every figure here is an estimate.
      - 0
      - 4.0 (FF, sign-off)
      - n/a (not run again)
-     - pass (166 of 828 windows)
+     - drc pass (166 of 828 windows); routing FAIL, 6 M1 spacing markers
      - 133,748
      - n/a
 

@@ -2,9 +2,9 @@
 .. r19_option_default_and_partial_signoff.rst : option as default, partial sign-off
 .. ============================================================================
 
-=======================================================================
-R19 Repair on the Final Global Routes as the Default, Partly Signed Off
-=======================================================================
+===================================================================
+R19 Repair on the Final Global Routes as the Default, Partly Judged
+===================================================================
 
 R18 routed, as a flow option, a second repair on the final global routes
 (``GRT_SLEW=yes``) with the Vt ECO on the first detailed route
@@ -82,9 +82,30 @@ structure and the RTL are those of release 1.0. The run's lines:
    PASS  slack        45 of 45 items passed, 3492 s
    PASS  clocks       16 of 16 items passed, 5709 s
 
-The ``routing`` class had not ended at 15:57 UTC, when this record was
-written; its result is not part of this record. The clock class's skew
-figures were not read out of the run's folder.
+   FAIL  routing      5 of 6 items passed, 7135 s
+           fail rules/Metal_Spacing/M1: 6 in .../routing/violations.txt
+   SIGNOFF FAIL qid (not signed off): 5 passed; failed: routing; not run: ...
+
+The run took 1 h 59 min, largest process 12.3 GB. The routing class's
+checker found six M1 spacing markers at three places, each a pair of a net
+against a net and the same net against a cell, which the detailed router
+had not reported (0 violations at R18):
+
+.. code-block:: text
+
+   Metal Spacing/M1: _018073_ and _018078_ at 5.549 92.389 um
+   Metal Spacing/M1: _018073_ and inst:_121391_ at 5.524 92.385 um
+   Metal Spacing/M1: _042665_ and _042667_ at 230.891 10.309 um
+   Metal Spacing/M1: _042665_ and inst:_144971_ at 230.866 10.305 um
+   Metal Spacing/M1: _043996_ and _043997_ at 210.911 20.471 um
+   Metal Spacing/M1: _043996_ and inst:_146335_ at 210.886 20.476 um
+
+The cause has not been looked for. Release 1.0's closed database, routed a
+second time by the repair on the routed database, had none. Cells that the
+Vt ECO swaps after the only detailed route, or that the route cleanup
+moves, are the first suspects; this is unchecked. So the new defaults build
+a database that fails the sign-off's routing class as it stands. The clock
+class's skew figures were not read out of the run's folder.
 
 The worst slack of each kind, read from the run's ``timing/*/*/sta.tsv``
 (the least value of each check over every path group):

@@ -90,15 +90,16 @@ global routes, and the Vt ECO takes the first detailed route, so the
 block is routed in detail once, not twice. The release 1.0 databases above
 were built with `GRT_SLEW=no ROUTE_REPAIR=yes`, which still builds them.
 The defaults' final database, routed at R18 from release 1.0's global
-routing database, passed the sign-off classes that its routing can change
-(`signoff run signoff/qid.toml --only
-slack,electrical,clocks,drc,routing,lvs`, R19 at `31c728d`: setup at SS
-+33.5 ps, hold at FF +4.0 ps, 0 slew or capacitance misses; lvs, drc and
-clocks passed too, and the routing class had not ended when this was
-written),
-but it has not had a whole sign-off run
-([R19](runs/r19_option_default_and_partial_signoff.rst)).
+routing database, was judged by the sign-off classes that its routing can
+change (`signoff run signoff/qid.toml --only
+slack,electrical,clocks,drc,routing,lvs`, R19 at `31c728d`): slack (setup
+at SS +33.5 ps, hold at FF +4.0 ps), electrical (0 slew or capacitance
+misses), lvs, drc and clocks passed, and **routing failed** on six M1
+spacing markers at three places that the router had not reported; their
+cause is not yet known, so the defaults build a database that is not
+signed off ([R19](runs/r19_option_default_and_partial_signoff.rst)).
 
+Open: the six M1 spacing markers of the defaults' final database (R19).
 Open: `make signoff-closed` (and so `make signoff`) in one piece from a
 clean checkout, which has never run: with the new defaults it takes about
 5.8 hours by the stage times of R18, so it needs a working session of its
