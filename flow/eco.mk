@@ -10,7 +10,7 @@ ECO_INPUT    = $(FLOW_OUT)/6_final.odb
 ECO_DB       = $(ECO_OUT)/7_eco.odb
 ECO_ROUTE   ?= yes
 ECO_ENV      = $(FLOW_ENV) ECO_DATABASE=$(ECO_DB) ECO_ROUTE=$(ECO_ROUTE)
-ECO_SCRIPTS  = flow/eco.tcl flow/extract.tcl flow/settings.tcl flow/corner_reports.tcl flow/route_cleanup.tcl constraints/qid_func.sdc constraints/qid_shift.sdc
+ECO_SCRIPTS  = flow/eco.tcl flow/extract.tcl flow/settings.tcl flow/corner_reports.tcl flow/route_cleanup.tcl flow/route_access.tcl constraints/qid_func.sdc constraints/qid_shift.sdc
 
 .PHONY: eco eco-gds eco-check eco-check-selftest eco-route-fix-selftest kit-update-check kit-update-check-selftest eco-force
 

@@ -112,9 +112,9 @@ $(FLOW_STAMPS)/grt:          $(FLOW_STAMPS)/cts flow/global_route.tcl constraint
 	$(flow_stamp)
 $(FLOW_STAMPS)/grt_slew:     $(FLOW_STAMPS)/grt flow/global_route_slew.tcl flow/vt_swap.tcl constraints/qid_func.sdc $(CORNER_SCRIPTS) flow-force
 	$(flow_stamp)
-$(FLOW_STAMPS)/route:        $(GRT_STAMP) flow/route.tcl $(CORNER_SCRIPTS) flow-force
+$(FLOW_STAMPS)/route:        $(GRT_STAMP) flow/route.tcl flow/route_access.tcl $(CORNER_SCRIPTS) flow-force
 	$(flow_stamp)
-$(FLOW_STAMPS)/route_repair: $(FLOW_STAMPS)/route flow/route_repair.tcl flow/route_cleanup.tcl flow/vt_swap.tcl constraints/qid_func.sdc $(CORNER_SCRIPTS) flow-force
+$(FLOW_STAMPS)/route_repair: $(FLOW_STAMPS)/route flow/route_repair.tcl flow/route_cleanup.tcl flow/route_access.tcl flow/vt_swap.tcl constraints/qid_func.sdc $(CORNER_SCRIPTS) flow-force
 	$(flow_stamp)
 $(FLOW_STAMPS)/route_eco:    $(ROUTED_STAMP) flow/route_eco.tcl flow/extract.tcl flow/vt_swap.tcl constraints/qid_func.sdc $(CORNER_SCRIPTS) flow-force
 	$(flow_stamp)

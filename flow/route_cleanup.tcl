@@ -2,11 +2,20 @@
 # route_cleanup.tcl : detailed routing with access retries
 # =============================================================================
 
+source flow/route_access.tcl
+
 # On a routed database an incremental detailed route can stop with DRT-1231
 # on a pin of a net that was not touched. The error carries only its code,
 # so the router's output is captured to find the pin, that net's wires are
 # destroyed too and the route is run again.
+# The access points of flow/route_access.tcl are blocked while it routes.
 proc route_changed_nets {label} {
+  set access_blocks [block_bad_access]
+  set failed [catch {route_changed_nets_attempts $label} message options]
+  unblock_bad_access $access_blocks
+  return -options $options $message
+}
+proc route_changed_nets_attempts {label} {
   global reports
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
