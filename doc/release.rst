@@ -114,3 +114,14 @@ spacing markers that the router had not reported; it has had no whole run.
 The same commit answers the fourth
 open item above: the stage reports give the worst slack over every path
 group.
+
+Run R20 (commit ``82aee5d``) found the cause of those six markers: a via at
+the lower end of pin C of A2O1A1Ixp33, whose M1 enclosure meets the corner
+of the cell's Y stub and which the router's patch runs into Y. Every
+detailed route now keeps off that access point by a V1 cut blockage,
+removed before the database is written. The block routed again from the
+same global routing database passed the same six classes, routing among
+them, by ``signoff run --only``; it has had no whole run. Since the ECO's
+routing and the release 1.0 flow's second route keep off the access point
+too, the databases of this release are rebuilt from its own commit, not
+from later ones.

@@ -564,8 +564,8 @@ built by the flow as it stood then (``GRT_SLEW=no ROUTE_REPAIR=yes``): no
 second repair on the global routes, and a repair on the routed database's
 extraction with the block routed again before the Vt ECO. The present
 default (``GRT_SLEW=yes ROUTE_REPAIR=no``) saves that second detailed
-route; its final database has been judged by parts of the sign-off (R19),
-not by a whole run.
+route; its final database has been judged by parts of the sign-off (R19,
+and R20 after the access fix of section 8.2), not by a whole run.
 ``make views`` writes the hand-off views and ``make eco-headroom`` times the
 final database under the late kit update.
 
@@ -597,6 +597,14 @@ routes at both corners before detailed routing. Every row is filled with the
 filler cells of all three threshold voltages before detailed routing. The
 kit's technology LEF defines no antenna rules and the flow's KLayout rule deck
 has no density rule, so no diode is inserted and no metal fill is added.
+
+During every detailed route, the incremental ones of the repair on the
+routed database and of the ECO included, a cut blockage on V1 keeps the
+router off the via at the lower end of pin C of A2O1A1Ixp33
+(``flow/route_access.tcl``). That via's M1 enclosure meets the corner of
+the cell's own Y stub, and the router's patch of that corner, made after
+its last check, left the M1 spacing markers of R13 and R19 (R20). The
+blockages are removed before the database is written.
 
 The repair on the routed database times every net on its extraction, but a
 net that it changes is timed on the placement estimate until the block is

@@ -204,5 +204,18 @@ derate, so every figure here is an estimate.
      - 133,748
      - n/a
 
+   * - :doc:`r20_m1_access_blockage`
+     - cause of the M1 markers (a pin access point of A2O1A1Ixp33) blocked
+       during detailed routing; routed again from the R18 global routes and
+       judged by ``signoff run --only``
+       slack,electrical,clocks,drc,routing,lvs
+     - +33.5 (sign-off, SS)
+     - 0
+     - 4.0 (FF, sign-off)
+     - n/a (not run again)
+     - drc pass (166 of 828 windows); routing pass, 0 markers
+     - 133,748
+     - n/a
+
 The bench, mutant and model runs that decided the RTL are recorded in
 :doc:`r04_bench_and_mutants`.

@@ -88,28 +88,40 @@ Since commit `31c728d` (R19) the flow's defaults are `GRT_SLEW=yes
 ROUTE_REPAIR=no`: slews, setup and hold are repaired once more on the final
 global routes, and the Vt ECO takes the first detailed route, so the
 block is routed in detail once, not twice. The release 1.0 databases above
-were built with `GRT_SLEW=no ROUTE_REPAIR=yes`, which still builds them.
-The defaults' final database, routed at R18 from release 1.0's global
-routing database, was judged by the sign-off classes that its routing can
-change (`signoff run signoff/qid.toml --only
-slack,electrical,clocks,drc,routing,lvs`, R19 at `31c728d`): slack (setup
-at SS +33.5 ps, hold at FF +4.0 ps), electrical (0 slew or capacitance
-misses), lvs, drc and clocks passed, and **routing failed** on six M1
-spacing markers at three places that the router had not reported; their
-cause is not yet known, so the defaults build a database that is not
-signed off ([R19](runs/r19_option_default_and_partial_signoff.rst)).
+were built with `GRT_SLEW=no ROUTE_REPAIR=yes` at their own commits; since
+`82aee5d` (R20) every detailed route, the ECO's and the release 1.0 flow's
+second route included, keeps off one access point (below), so neither that
+flow nor `make eco` rebuilds the release 1.0 databases byte for byte any
+more. At R19 the defaults' final database (routed at R18 from release 1.0's
+global routing database) passed the sign-off classes slack, electrical,
+lvs, drc and clocks and failed routing on six M1 spacing markers that the
+router had not reported
+([R19](runs/r19_option_default_and_partial_signoff.rst)). Their cause (R20):
+a via at the lower end of pin C of A2O1A1Ixp33 meets the corner of the
+cell's own Y stub, and the router's patch of that corner, made after its
+last check, runs into Y; three of the 2,498 such cells took that via. The
+flow now blocks that access point with a V1 cut blockage during detailed
+routing (`flow/route_access.tcl`). Routed again from the same global routing
+database, the new final database passed `signoff run signoff/qid.toml
+--only slack,electrical,clocks,drc,routing,lvs` (R20, at commit `82aee5d`):
+routing with no marker, setup at SS +33.5 ps, hold at FF +4.0 ps, 0 slew
+or capacitance misses, register skew 62.8 ps at SS
+([R20](runs/r20_m1_access_blockage.rst)). It is not signed off: the other
+classes were not run on it.
 
-Open: the six M1 spacing markers of the defaults' final database (R19).
 Open: `make signoff-closed` (and so `make signoff`) in one piece from a
-clean checkout, which has never run: with the new defaults it takes about
-5.8 hours by the stage times of R18, so it needs a working session of its
-own (`make signoff-eco` ran in one piece at R18 in 303 minutes, on the
-release 1.0 closed database). Until it has run, and `make signoff-eco` after
-it, the signed-off databases are release 1.0's, which the defaults no
-longer build.
+clean checkout, which has never run: with the present defaults it takes
+about 5.8 hours by the stage times of R18 and R20, so it needs a working
+session of its own (`make signoff-eco` ran in one piece at R18 in 303
+minutes, on the release 1.0 closed database). Until it has run, and `make
+signoff-eco` after it, the signed-off databases are release 1.0's, which
+the defaults no longer build.
 Also open: the register skew at SS, over the 50 ps aimed at
 (the sign-off's `clock_skew_ns`: 66.5 ps on the closed database, 67.8 ps on
-the ECO database); the cell count, twice the planned figure
+the ECO database, 62.8 ps on the defaults' database of R20); the access
+blockage of R20 covers the one access point found to cause markers, and
+the cell of R07's two markers was not recorded, so another cell with such
+an access point would show as routing markers again; the cell count, twice the planned figure
 ([R01](runs/r01_synthesis.rst)). The flow's stage reports gave the first
 path group's slack when no path failed; since `31c728d` they give the worst
 over every group (R19).
@@ -173,7 +185,8 @@ takes about 7.2 hours, with the present defaults about 5.8
 its own. The flow's stages run at 14
 threads (`FLOW_THREADS`), the count at which R12 to R18 ran. At R12 the
 clock trees took about 20 minutes, global routing with its repair about
-120 (67.5 alone at four threads, R18) and detailed routing 66. At R14 the repair on the routed database,
+120 (67.5 alone at four threads, R18) and detailed routing 66 (64 at
+R20, largest process 27.2 GB). At R14 the repair on the routed database,
 which routes the block again, took 100 minutes (its detailed routing 77),
 the Vt ECO with its extraction about 10, and the M7 fill, the final
 database and its GDS about 5. The whole sign-off run took 146 minutes at
@@ -212,7 +225,8 @@ minutes, under 4 GB) and `ROUTE_REPAIR=no` (the default) leaves out the
 repair on the routed database and its second detailed route
 ([R18](runs/r18_one_piece_eco_and_flow_time.rst),
 [R19](runs/r19_option_default_and_partial_signoff.rst)); `GRT_SLEW=no
-ROUTE_REPAIR=yes` builds the release 1.0 flow.
+ROUTE_REPAIR=yes` builds the release 1.0 flow, with the access point of
+[R20](runs/r20_m1_access_blockage.rst) blocked.
 
 ## Documents
 
