@@ -174,6 +174,29 @@ spacing markers). The worst slack of each kind, from the run's
 The blockages changed the routing little: 8 um more wire and 57 more vias
 than R19's database.
 
+The update's headroom
+---------------------
+
+``flow/eco_headroom.tcl`` ran on the new final database with the recipe of
+``flow/eco_headroom.mk`` by hand (``scripts/kit_update.py`` first, fourteen
+threads, 8 minutes, 5.9 GB), since ``make eco-headroom`` there would have
+rebuilt the folder's stages:
+
+.. code-block:: text
+
+   setup, slow corner         WNS (ps)     TNS (ps)  failing
+   kit capacitance                33.5          0.0        0
+   updated capacitance             5.7          0.0        0
+   difference                    -27.8         +0.0       +0
+
+   hold, fast corner          WNS (ps)     TNS (ps)  failing
+   updated capacitance             1.6          0.0        0
+
+Setup at SS stays met under the update's capacitance, by 5.7 ps, the aim
+for the closed database (release 1.0's closed database read +11.0 ps, R14).
+The same report counts 8,512 banned instances (6.36% of 133,748 standard
+cells) for the ECO to replace.
+
 Not run
 -------
 
@@ -184,7 +207,7 @@ Not run
   run. Left out as at R19: lock, size, design, structure, equiv, bench,
   coverage, crossings, placement, rtl, gatesim, grid, mutants, parasitics,
   corners, macros, constrained, exceptions, sdc, power, ir and goals.
-- The flow's final timing and clock reports, the update's headroom, the
-  views, the own checks and the ECO on the new final database: not run.
+- The views, the own checks and the ECO on the new final database: not
+  run.
 - ``runs/signoff.csv`` is unchanged; the release 1.0 databases and their
   sign-off stand as recorded in R15 to R18.

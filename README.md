@@ -105,7 +105,8 @@ routing (`flow/route_access.tcl`). Routed again from the same global routing
 database, the new final database passed `signoff run signoff/qid.toml
 --only slack,electrical,clocks,drc,routing,lvs` (R20, at commit `82aee5d`):
 routing with no marker, setup at SS +33.5 ps, hold at FF +4.0 ps, 0 slew
-or capacitance misses, register skew 62.8 ps at SS
+or capacitance misses, register skew 62.8 ps at SS, and setup at SS
+under the update's capacitance +5.7 ps by the headroom script
 ([R20](runs/r20_m1_access_blockage.rst)). It is not signed off: the other
 classes were not run on it.
 
