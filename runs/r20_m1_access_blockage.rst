@@ -174,6 +174,30 @@ spacing markers). The worst slack of each kind, from the run's
 The blockages changed the routing little: 8 um more wire and 57 more vias
 than R19's database.
 
+The flow's final reports
+------------------------
+
+``flow/stage_report.tcl`` and ``flow/clock_report.tcl`` ran on the new final
+database with the recipes of ``flow/flow.mk`` by hand (fourteen threads,
+about 15 minutes together). Timing on extraction with the kit's rules:
+
+.. code-block:: text
+
+   corner check    WNS (ps)     TNS (ps)  failing
+   slow   setup        33.5          0.0        0
+   slow   hold         10.7          0.0        0
+   fast   setup       198.5          0.0        0
+   fast   hold          0.6          0.0        0
+
+The clock report's register latency at SS runs from 415.3 to 478.1 ps
+(skew 62.8 ps, as the sign-off's ``clock_skew_ns``; 46.2 ps at FF). Both
+ends lie in two branches: the ungated registers under the port (8,485
+pins, 419.1 to 478.1 ps) and those under ``u_kdf.u_results_gate`` (352
+pins, 415.3 to 472.7 ps). The other gated branches span 3.3 to 33.6 ps
+(lane 1's gate the widest, 433.4 to 467.0 ps).
+The SRAM clock pins lead the register mean by 20.2 to 74.0 ps at SS (mean
+44.5 ps). The clock tree is that of release 1.0, which R20 did not touch.
+
 The update's headroom
 ---------------------
 
