@@ -125,3 +125,12 @@ them, by ``signoff run --only``; it has had no whole run. Since the ECO's
 routing and the release 1.0 flow's second route keep off the access point
 too, the databases of this release are rebuilt from its own commit, not
 from later ones.
+
+Run R21 (commit ``a419c72``) ran ``make signoff-closed`` in one piece from a
+clean checkout: the present flow built the closed database from synthesis
+to GDS, byte for byte the final database of R20, and its whole ``signoff
+run signoff/qid.toml --record`` gave ``SIGNOFF PASS`` (setup at SS +33.5
+ps, hold at FF +4.0 ps, IR 1.780% VDD). The own checks passed and the views
+were built in the same invocation, which took 5 hours 8 minutes. The ECO
+has not yet run on that database, so the late update as signed off is still
+this release's ECO database.

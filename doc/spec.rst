@@ -564,8 +564,9 @@ built by the flow as it stood then (``GRT_SLEW=no ROUTE_REPAIR=yes``): no
 second repair on the global routes, and a repair on the routed database's
 extraction with the block routed again before the Vt ECO. The present
 default (``GRT_SLEW=yes ROUTE_REPAIR=no``) saves that second detailed
-route; its final database has been judged by parts of the sign-off (R19,
-and R20 after the access fix of section 8.2), not by a whole run.
+route; its final database, with the access fix of section 8.2, had
+``SIGNOFF PASS`` from a whole run of ``make signoff-closed`` in one piece
+(R21).
 ``make views`` writes the hand-off views and ``make eco-headroom`` times the
 final database under the late kit update.
 

@@ -217,5 +217,17 @@ derate, so every figure here is an estimate.
      - 133,748
      - n/a
 
+   * - :doc:`r21_one_piece_closed`
+     - ``make signoff-closed`` in one piece from a clean checkout at
+       ``a419c72``: whole ``signoff run signoff/qid.toml --record``,
+       SIGNOFF PASS; own checks, views and headroom beside it
+     - +33.5 (sign-off, SS)
+     - 0
+     - 4.0 (FF, sign-off)
+     - 0 (final global route)
+     - drc pass (166 of 828 windows); routing pass, 0 violations
+     - 133,748
+     - 15,574
+
 The bench, mutant and model runs that decided the RTL are recorded in
 :doc:`r04_bench_and_mutants`.

@@ -9,123 +9,104 @@ and streams each connection's complete TLS ClientHello out on a second 128-bit
 AXI4-Stream. Registers sit on APB. The block is built in ASAP7 for a core
 clock of 1.0625 GHz, with 18 SRAM macros, as one flat level.
 
-![Routed layout of qid (R14 final database): SRAM macros outlined, cells coloured by unit (ingress blue, key derivation green, lane 0 magenta, lane 1 red, reassembly purple), clock wiring drawn](runs/qid_routed.png)
+![Routed layout of qid (R21 final database): SRAM macros outlined, cells coloured by unit (ingress blue, key derivation green, lane 0 magenta, lane 1 red, reassembly purple), clock wiring drawn](runs/qid_routed.png)
 
-The picture shows the final database of R14 (flow scripts of commit
-`7302fbb`), drawn by `flow/route_image.tcl` (`make flow-route-image`).
+The picture shows the final database of R21 (commit `a419c72`), drawn by
+`flow/route_image.tcl` (`make flow-route-image`).
 
 ## Status
 
-Release 1.0: both databases are **signed off**. The closed database had
-`SIGNOFF PASS` from the whole `signoff run signoff/qid.toml --record` (28
-checks passed, the rest not applicable) on the R14 final database, which make
-built from the repair on the routed database onwards with the flow scripts
-of commit `7302fbb` (run R15 at commit `68fc4f2`,
-[R15](runs/r15_signoff_pass_and_eco.rst)), and from its `signoff run
---release` (29 checks passed, R16 at commit `9533049`). The late kit update
-ran by ECO on that database (`make eco`, scripts of `fa6d876` and the wiring
-step of `a0a2d23`): no banned cell is left and 0.28% of the cells changed
-beyond the replacements. The ECO database had `SIGNOFF PASS` from the whole
-`signoff run signoff/qid_eco.toml --release` (30 checks passed, run R17 at
-commit `a0a2d23`, [R17](runs/r17_eco_route_fix_and_release.rst)), setup at
-SS +2.8 ps and hold at FF +5.8 ps under the updated capacitance among them.
-At R18 `make signoff-eco` ran in one piece from a clean checkout (commit
-`ae2866d`), rebuilt the ECO database byte for byte as R17's, and its whole
-`signoff run signoff/qid_eco.toml --record` gave `SIGNOFF PASS` (29 checks)
-and recorded figures equal to those in `runs/signoff.csv`
-([R18](runs/r18_one_piece_eco_and_flow_time.rst)). The release notes are in
-[doc/release.rst](doc/release.rst).
+The closed database is **signed off**: `make signoff-closed THREADS=8` ran
+in one piece from a clean checkout at commit `a419c72` (R21,
+[R21](runs/r21_one_piece_closed.rst)). It built the block from synthesis
+to GDS with the flow's defaults, and its whole `signoff run
+signoff/qid.toml --record` gave `SIGNOFF PASS` (27 checks passed; lock,
+frozen, antenna, rebuilt, levels, faults and record not applicable). The
+lock check was not applicable in that checkout because the locked limits
+lie beside the main checkout only; `signoff run --only lock` there, on the
+same committed limits, passed. The own checks passed and the views were
+built in the same invocation. `runs/signoff.csv` holds that run's figures
+in its `qid` rows.
 
-| Class | R07 miss | R13 whole run (scripts of `60a3c6d`) | R14 and R15 whole runs (scripts of `7302fbb`) |
+The late kit update has not yet run on this closed database: `make
+signoff-eco` (about five hours, R18) is the next step. The ECO database
+that is signed off is that of release 1.0 (below), made from release 1.0's
+closed database, which the present flow no longer builds; the `qid_eco`
+rows of `runs/signoff.csv` are its figures.
+
+Release 1.0 (commit `9533049` and the ECO of `a0a2d23`) signed off both
+databases: the closed database of the flow as it stood then (R15 and its
+release run R16, [R15](runs/r15_signoff_pass_and_eco.rst)) and its ECO
+database (release run R17, [R17](runs/r17_eco_route_fix_and_release.rst)),
+and `make signoff-eco` rebuilt the ECO database in one piece at R18. The
+release notes are in [doc/release.rst](doc/release.rst). Since then the
+flow repairs slew and timing once more on the final global routes and
+routes the block in detail once (R19), and keeps the router off one pin
+access point that caused M1 spacing markers (R20,
+[R20](runs/r20_m1_access_blockage.rst)).
+
+The sign-off classes that R07 failed, and their state now:
+
+| Class | R07 miss | Release 1.0 closed database (R15) | R21 whole run (`a419c72`) |
 |---|---|---|---|
-| rtl, equiv, gatesim | 18 RTL registers without a partner | pass (gatesim 24 of 24) | pass (gatesim 24 of 24, on the final netlist too) |
-| ir (2.5% per rail) | 11.9% VDD, 7.1% VSS | pass: 1.780% VDD, 1.579% VSS | pass: 1.779% VDD, 1.579% VSS, both at the 64x28 macro |
-| slack | setup -22.0 ps, hold -17.1 ps | setup -3.4 ps on 1 endpoint at SS; hold +5.5 ps at FF | pass: setup +32.1 ps at SS, hold +5.3 ps at FF, both modes (R14 failed only on the stale pending row) |
-| electrical | 53 slews over 320 ps at SS | 35 pins over at SS and FF, 27 at TT | pass: 0 pins over (worst 301.6 ps at SS), no capacitance miss |
-| drc | pass | 28 markers of V7.M7.EN.1 | pass: 0 judged markers in the 166 of 828 windows the deck samples |
-| clocks | skew 137 ps, port skew 49.7 ps | pass | pass: port-register skew 25.9 ps against 47.1 ps at SS, clock slew 32.9 ps at TT |
-| routing | 2 M1 spacing markers | 2 M1 spacing markers | pass: 0 violations, no open, no short |
+| rtl, equiv, gatesim | 18 RTL registers without a partner | pass (gatesim 24 of 24) | pass (gatesim 24 of 24) |
+| ir (2.5% per rail) | 11.9% VDD, 7.1% VSS | pass: 1.779% VDD, 1.579% VSS | pass: 1.780% VDD, 1.579% VSS, both at the 64x28 macro |
+| slack | setup -22.0 ps, hold -17.1 ps | pass: setup +32.1 ps at SS, hold +5.3 ps at FF | pass: setup +33.5 ps at SS, hold +4.0 ps at FF, both modes |
+| electrical | 53 slews over 320 ps at SS | pass: 0 pins over (worst 301.6 ps) | pass: 0 pins over (worst 297.1 ps at SS), no capacitance miss |
+| drc | pass | pass: no judged marker (166 of 828 windows) | pass: no judged marker (166 of 828 windows) |
+| clocks | skew 137 ps, port skew 49.7 ps | pass: port-register skew 25.9 ps | pass: port-register skew 25.0 ps against 47.1 ps at SS, clock slew 33.1 ps at TT |
+| routing | 2 M1 spacing markers | pass: 0 violations | pass: 0 violations, no open, no short |
 
-Passed in the R15 whole run besides: lock, design, size, structure, bench
-(16 of 16), coverage, crossings, mutants, placement, grid, macros, lvs,
-power (183.4 mW), parasitics, corners, sdc, constrained, exceptions and
-goals; antenna has nothing to judge (the kit has no antenna rules). The R15
-run took 152 minutes at eight jobs (R14: 146 minutes at ten jobs, its
-largest process 16.5 GB), and its figures equal R14's in `runs/signoff.csv`.
+Passed in the R21 whole run besides: size, structure, design, bench (16 of
+16), coverage, crossings, mutants, placement, grid, macros, lvs, power
+(183.4 mW), parasitics, corners, sdc, constrained, exceptions and goals.
+
+The specification's targets, measured on the R21 closed database and, for
+the late update, on the release 1.0 ECO database:
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput with keys held | 12 cycles per 32 payload bytes at most | 11.49 | bench `workload` (R15 whole run, `68fc4f2`) |
-| Key latency of a new connection | 2,000 cycles at most | 1,915 (upper bound, over APB) | bench `key_latency` (R15 whole run) |
-| Standard cells | about 52,000 | 111,805 synthesized (commit `f87aa4b`), 133,615 in the R14 final database | [R01](runs/r01_synthesis.rst), [R14](runs/r14_slew_risk_and_strap_ends.rst) |
-| Setup at SS, 0.941 ns, 5% OCV, 28 ps uncertainty | WNS 0 | +32.1 ps (R15 whole run of the database of `7302fbb`) | [R15](runs/r15_signoff_pass_and_eco.rst) |
-| Setup at SS under the update's capacitance | WNS 0 (closure aim) | +11.0 ps (-21.1 ps from the kit's), `make eco-headroom` at `6be4725` on the R14 database | [R14](runs/r14_slew_risk_and_strap_ends.rst) |
-| Hold at FF, 8 ps uncertainty | WNS 0 | +5.3 ps (R15 whole run) | [R15](runs/r15_signoff_pass_and_eco.rst) |
-| Slew, capacitance | 320 ps, Liberty limits | 0 pins over, every corner and mode (R15 whole run) | sign-off `electrical` |
-| Utilization at the floorplan | 50% | 49.9% (cells and macros over the core), 53.0% final | `make check-targets` (R14) |
-| Aspect ratio | 1.6 : 1 | 1.600 (core 347.4 x 217.1 um) | sign-off goal `core_aspect` |
-| SLVT share | 28% of cells at most | 3.3% (4,371 of 133,615) | `make check-targets` (R14) |
-| Signals on M2 to M7, one M7 track in three free | reserved tracks free | 1,832 of 1,832 free (R14) | `make check-targets` |
-| Static IR drop | 2.5% per rail | 1.779% VDD, 1.579% VSS (R15 whole run) | sign-off `ir` |
-| DRC, LVS | clean | LVS pass; DRC no judged marker (R15 whole run) | sign-off `drc`, `lvs` |
-| Scan | 16 chains, shift at 100 MHz | 16 chains shift on the R14 final netlist | `make check-scan` |
-| Late kit update | no banned cell, at most 5% changed, sign-off as the closed database | ECO database (R17, scripts of `a0a2d23`): 0 of 8,513 banned instances left, 380 further changes (0.28%) by `make eco-check`; whole `--release` sign-off run at `a0a2d23`: `SIGNOFF PASS`, setup at SS under the updated capacitance +2.8 ps, hold at FF +5.8 ps, IR 1.786% VDD and 1.586% VSS, 0 slew or capacitance misses, 0 routing violations, power 185.2 mW; the same figures from the whole `--record` run of `make signoff-eco` in one piece at `ae2866d` (R18) | [R16](runs/r16_eco_clock_leaf_and_signoff.rst), [R17](runs/r17_eco_route_fix_and_release.rst), [R18](runs/r18_one_piece_eco_and_flow_time.rst), [doc/eco.rst](doc/eco.rst) |
+| Throughput with keys held | 12 cycles per 32 payload bytes at most | 11.49 | bench `workload` (R21 whole run, `a419c72`) |
+| Key latency of a new connection | 2,000 cycles at most | 1,915 (upper bound, over APB) | bench `key_latency` (R21 whole run) |
+| Standard cells | about 52,000 | 111,787 synthesized, 133,748 in the R21 final database | [R01](runs/r01_synthesis.rst), [R21](runs/r21_one_piece_closed.rst) |
+| Setup at SS, 0.941 ns, 5% OCV, 28 ps uncertainty | WNS 0 | +33.5 ps (R21 whole run) | [R21](runs/r21_one_piece_closed.rst) |
+| Setup at SS under the update's capacitance | WNS 0 (closure aim) | +5.7 ps (-27.8 ps from the kit's), `make eco-headroom` in the R21 invocation | [R21](runs/r21_one_piece_closed.rst) |
+| Hold at FF, 8 ps uncertainty | WNS 0 | +4.0 ps (R21 whole run) | [R21](runs/r21_one_piece_closed.rst) |
+| Slew, capacitance | 320 ps, Liberty limits | 0 pins over, every corner and mode (R21 whole run) | sign-off `electrical` |
+| Utilization at the floorplan | 50% | 49.9% (cells and macros over the core), 53.0% final | `make check-targets` (R21) |
+| Aspect ratio | 1.6 : 1 | 1.600 (core 347.4 x 217.1 um) | sign-off goal `core_aspect` (R21) |
+| SLVT share | 28% of cells at most | 4.0% (5,332 of 133,748) | `make check-targets` (R21) |
+| Signals on M2 to M7, one M7 track in three free | reserved tracks free | 1,832 of 1,832 free | `make check-targets` (R21) |
+| Static IR drop | 2.5% per rail | 1.780% VDD, 1.579% VSS (R21 whole run) | sign-off `ir` |
+| DRC, LVS | clean | LVS pass; DRC no judged marker (R21 whole run) | sign-off `drc`, `lvs` |
+| Scan | 16 chains, shift at 100 MHz | 16 chains shift on the R21 final netlist | `make check-scan` (R21) |
+| Late kit update | no banned cell, at most 5% changed, sign-off as the closed database | not yet run on the R21 closed database (8,512 banned instances to replace, by the headroom report). Release 1.0 ECO database (R17, scripts of `a0a2d23`): 0 of 8,513 banned instances left, 380 further changes (0.28%) by `make eco-check`; whole `--release` sign-off run: `SIGNOFF PASS`, setup at SS under the updated capacitance +2.8 ps, hold at FF +5.8 ps, IR 1.786% VDD and 1.586% VSS, power 185.2 mW; the same from `make signoff-eco` in one piece at `ae2866d` (R18) | [R17](runs/r17_eco_route_fix_and_release.rst), [R18](runs/r18_one_piece_eco_and_flow_time.rst), [doc/eco.rst](doc/eco.rst) |
 
 Closed: the RTL (frozen), the testbench with twelve runs, mutants and
 coverage, the protocol and reference models, constraints for `func` and
 `shift`, the flow to GDS as the project's own stages, scan, routing on M2 to
-M7 with the M7 reservation kept, the sign-off of the closed database (R15
-and its release run at R16) and of the ECO database (release run at R17).
-The own checks (`make checks xcheck`, `make checks-selftest`) passed on the
-closed database at R14, the hand-off views of the closed database were built
-(`make views`), and the update's capacitance check passed on it (`make
-kit-update-check`, R15). On the ECO database of R17 `make eco-check` and
-`make eco-check-selftest` passed and the views were built again (`make
-eco-views`); at R18 `make signoff-eco` rebuilt them in one piece, with
-`make eco-check` passing again.
+M7 with the M7 reservation kept, and the closed database by `make
+signoff-closed` in one piece (R21) with its own checks, views and
+headroom. Release 1.0's two databases stay signed off as released.
 
-Since commit `31c728d` (R19) the flow's defaults are `GRT_SLEW=yes
-ROUTE_REPAIR=no`: slews, setup and hold are repaired once more on the final
-global routes, and the Vt ECO takes the first detailed route, so the
-block is routed in detail once, not twice. The release 1.0 databases above
-were built with `GRT_SLEW=no ROUTE_REPAIR=yes` at their own commits; since
-`82aee5d` (R20) every detailed route, the ECO's and the release 1.0 flow's
-second route included, keeps off one access point (below), so neither that
-flow nor `make eco` rebuilds the release 1.0 databases byte for byte any
-more. At R19 the defaults' final database (routed at R18 from release 1.0's
-global routing database) passed the sign-off classes slack, electrical,
-lvs, drc and clocks and failed routing on six M1 spacing markers that the
-router had not reported
-([R19](runs/r19_option_default_and_partial_signoff.rst)). Their cause (R20):
-a via at the lower end of pin C of A2O1A1Ixp33 meets the corner of the
-cell's own Y stub, and the router's patch of that corner, made after its
-last check, runs into Y; three of the 2,498 such cells took that via. The
-flow now blocks that access point with a V1 cut blockage during detailed
-routing (`flow/route_access.tcl`). Routed again from the same global routing
-database, the new final database passed `signoff run signoff/qid.toml
---only slack,electrical,clocks,drc,routing,lvs` (R20, at commit `82aee5d`):
-routing with no marker, setup at SS +33.5 ps, hold at FF +4.0 ps, 0 slew
-or capacitance misses, register skew 62.8 ps at SS, and setup at SS
-under the update's capacitance +5.7 ps by the headroom script
-([R20](runs/r20_m1_access_blockage.rst)). It is not signed off: the other
-classes were not run on it.
+Open:
 
-Open: `make signoff-closed` (and so `make signoff`) in one piece from a
-clean checkout, which has never run: with the present defaults it takes
-about 5.8 hours by the stage times of R18 and R20, so it needs a working
-session of its own (`make signoff-eco` ran in one piece at R18 in 303
-minutes, on the release 1.0 closed database). Until it has run, and `make
-signoff-eco` after it, the signed-off databases are release 1.0's, which
-the defaults no longer build.
-Also open: the register skew at SS, over the 50 ps aimed at
-(the sign-off's `clock_skew_ns`: 66.5 ps on the closed database, 67.8 ps on
-the ECO database, 62.8 ps on the defaults' database of R20); the access
-blockage of R20 covers the one access point found to cause markers, and
-the cell of R07's two markers was not recorded, so another cell with such
-an access point would show as routing markers again; the cell count, twice the planned figure
-([R01](runs/r01_synthesis.rst)). The flow's stage reports gave the first
-path group's slack when no path failed; since `31c728d` they give the worst
-over every group (R19).
+- `make signoff-eco` on the R21 closed database, and with it `make
+  signoff` as a whole in one piece: not run. Until it has run, the signed-off
+  ECO database is release 1.0's.
+- The register skew at SS, over the 50 ps aimed at: 62.8 ps on the R21
+  database (the sign-off's `clock_skew_ns`), set by the ungated branch
+  (419.1 to 478.1 ps) and the KDF results gate's branch (415.3 to 472.7 ps);
+  66.5 ps and 67.8 ps on the release 1.0 closed and ECO databases. The
+  sign-off's clock checks pass.
+- The cell count, 133,748 against the planned 52,000 or so
+  ([R01](runs/r01_synthesis.rst)); reported, not changed.
+- Pin access: the blockage of R20 covers the one access point found to
+  cause markers. `scripts/access_risk.py` finds two more points of the same
+  kind (a via crowding a corner of the cell's obstruction, on the clock pin
+  of ICGx1 and of SDFHx1) that no routing has used so far; they are not
+  blocked, and the script looks neither at neighbouring cells nor at
+  horizontal pin bars (R21).
 
 ## RTL freeze
 
@@ -180,11 +161,19 @@ or out of date. `make signoff-eco` ran in one piece at R18 (commit
 `build/` and the ECO's outputs removed): 303 minutes, the ECO's steps 134
 of them, its views and checks 16 and the sign-off run 154, largest process
 32.5 GB, `SIGNOFF PASS`.
-`make signoff-closed` has not run in one piece: with the release 1.0 flow it
-takes about 7.2 hours, with the present defaults about 5.8
-([R18](runs/r18_one_piece_eco_and_flow_time.rst)), so it needs a session of
-its own. The flow's stages run at 14
-threads (`FLOW_THREADS`), the count at which R12 to R18 ran. At R12 the
+`make signoff-closed THREADS=8` ran in one piece at R21 (commit
+`a419c72`, a clean checkout with an empty build folder, alone on the
+machine): 5 hours 8 minutes, the final database and GDS after 2 hours 51
+(synthesis to detailed placement 17 minutes, clock trees 20, global
+routing with its repair 52, the repair on the final global routes 7,
+detailed routing 66, extraction, Vt ECO, fill and GDS 9), the sign-off run
+137 minutes beside the views, headroom and own checks; largest process
+26.9 GB (the detailed router), `SIGNOFF PASS`
+([R21](runs/r21_one_piece_closed.rst)). `make signoff` as a whole thus
+takes about ten hours, more than one working session, so its halves run
+in sessions of their own.
+The flow's stages run at 14
+threads (`FLOW_THREADS`), the count at which R12 to R21 ran. At R12 the
 clock trees took about 20 minutes, global routing with its repair about
 120 (67.5 alone at four threads, R18) and detailed routing 66 (64 at
 R20, largest process 27.2 GB). At R14 the repair on the routed database,
