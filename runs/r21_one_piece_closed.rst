@@ -60,7 +60,9 @@ The routed and final databases are byte for byte those of R20
 (``5_route.odb``, ``6_final.odb`` and ``6_final.def`` of ``build/exp/obs``
 have the same checksums), although R20 routed from the R18 global routing
 database: the stages before it repeat exactly at fourteen threads. The GDS
-differs from R20's only as a new file does (it carries its time of writing).
+has R20's size, and a record-by-record comparison of its 28,157,967 records
+found only the time stamps of the library header (1 BGNLIB) and of 269
+structure headers (BGNSTR) changed.
 So R20's partial sign-off and headroom figures belong to this database too.
 
 Sign-off
