@@ -59,7 +59,10 @@ iteration), 1,359,558 um of wire and 1,527,050 vias, and made and removed
 The routed and final databases are byte for byte those of R20
 (``5_route.odb``, ``6_final.odb`` and ``6_final.def`` of ``build/exp/obs``
 have the same checksums), although R20 routed from the R18 global routing
-database: the stages before it repeat exactly at fourteen threads. The GDS
+database. Up to the clock tree database the one-piece stages equal R18's
+byte for byte; the global routing databases (``5_1_grt.odb`` and
+``5_1_grt_slew.odb``) differ from R18's in 12 bytes at one place each,
+which was not traced, and the detailed route from them came out the same. The GDS
 has R20's size, and a record-by-record comparison of its 28,157,967 records
 found only the time stamps of the library header (1 BGNLIB) and of 269
 structure headers (BGNSTR) changed.
