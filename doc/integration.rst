@@ -350,6 +350,11 @@ at SS under the updated capacitance at +2.8 ps and hold at FF at +5.8 ps. The
 ECO database is therefore signed off as well as the closed one, and either
 set of views can serve the chip.
 
+These figures belong to the databases of release 1.0. The present flow's
+closed database (R21) has its own ``SIGNOFF PASS`` and views, but the ECO
+has not yet been made on it, so the only signed-off ECO views are those of
+release 1.0.
+
 11 Hand-off files
 =================
 

@@ -120,8 +120,8 @@ test. The outline is fixed with it:
 | Core | 347.382 | 217.080 | 75,410 |
 
 Cells (13,190 um2 synthesized, flops at their scan twins' area) and macros
-(24,419 um2) fill 49.9% of the core at the floorplan, 52.8% in the final
-database.
+(24,419 um2) fill 49.9% of the core at the floorplan and 53.0% in the R21
+final database (`make check-targets`).
 
 ## Tools
 
