@@ -231,6 +231,39 @@ neighbouring cells and horizontal pin bars are not looked at, and the
 router's own list of access points was not read (the database's access
 points can't be read from Python or Tcl here).
 
+Register skew
+-------------
+
+``scripts/clock_depth.tcl`` (new) reads the final database with its
+extraction, as the flow's clock report does, and counts for every register
+of ``clk`` the buffers between its branch head and its clock pin. Run on the
+one-piece database at four threads (4 minutes), it shows that each branch
+has all its registers at one depth but two:
+
+.. code-block:: text
+
+   port:clk: 8485 registers
+     depth 13      1    419.1   419.1   419.1 ps
+     depth 14   8484    438.2   454.6   478.1 ps
+   u_kdf.u_results_gate: 352 registers
+     depth  3      1    415.3   415.3   415.3 ps
+     depth  4    351    450.3   459.9   472.7 ps
+
+   registers off their branch's usual depth: 2
+       419.1 ps  depth 13  port:clk                 u_conn.g_entry\[26\].u_entry.in_flight\[2\]$_SDFFE_PP0P_ on clkbuf_7_119__f_clk_regs
+       415.3 ps  depth  3  u_kdf.u_results_gate     u_kdf.results\[92\]$_DFF_P_ on clkbuf_2_3__f_u_kdf.results_clk
+   all registers     15810    415.3   452.6   478.1  skew  62.8 ps
+   without those     15808    433.4   452.6   478.1  skew  44.7 ps
+
+So the register skew of 62.8 ps at SS comes from two registers that the
+tree builder hung on a buffer one level above the leaves, 19 and
+35 ps ahead of the earliest other register of their branches. Without them the skew would be 44.7 ps,
+within the 50 ps aimed at. The second is also the pin of the worst clock
+slew at TT (33.1 ps) in the sign-off run. The fix, a leaf buffer for such
+registers or their move to a leaf of their branch after the tree is built,
+changes the clock trees and so every stage after them; it was not tried in
+R21.
+
 Not run
 -------
 
@@ -239,7 +272,7 @@ Not run
   closed half.
 - The release runs (``signoff run --release``) of the new closed database:
   not run.
-- The register skew at SS stays at 62.8 ps, over the 50 ps aimed at; no
-  change to the clock trees was tried.
+- The register skew at SS stays at 62.8 ps, over the 50 ps aimed at; the
+  fix of its cause (above) was not tried.
 - The two corner-kind access points found by the probe above are not
   blocked, and the probe does not look at neighbouring cells' shapes.

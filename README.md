@@ -95,10 +95,13 @@ Open:
   signoff` as a whole in one piece: not run. Until it has run, the signed-off
   ECO database is release 1.0's.
 - The register skew at SS, over the 50 ps aimed at: 62.8 ps on the R21
-  database (the sign-off's `clock_skew_ns`), set by the ungated branch
-  (419.1 to 478.1 ps) and the KDF results gate's branch (415.3 to 472.7 ps);
-  66.5 ps and 67.8 ps on the release 1.0 closed and ECO databases. The
-  sign-off's clock checks pass.
+  database (the sign-off's `clock_skew_ns`); 66.5 ps and 67.8 ps on the
+  release 1.0 closed and ECO databases. The sign-off's clock checks pass.
+  Its cause (R21, `scripts/clock_depth.tcl`): two registers hang on a clock
+  buffer one level above the leaves, 19 and 35 ps ahead of the rest of
+  their branches;
+  without them the skew is 44.7 ps. Giving them a leaf changes the clock
+  trees and every stage after them, and has not been tried.
 - The cell count, 133,748 against the planned 52,000 or so
   ([R01](runs/r01_synthesis.rst)); reported, not changed.
 - Pin access: the blockage of R20 covers the one access point found to
