@@ -12,7 +12,7 @@ RTL_FILES    := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open
 SRAM_MODELS  := $(wildcard sram/*.sv)
 UNIT_BENCHES := $(wildcard tb/unit/*_tb.sv)
 
-.PHONY: all lint unit xcheck bench mutants early model model-test ci signoff signoff-closed signoff-eco clean
+.PHONY: all lint unit xcheck bench mutants early model model-test ci signoff signoff-closed signoff-eco release-closed release-eco clean
 
 all: lint unit model-test
 
@@ -88,10 +88,6 @@ ci: lint model-test xcheck mutants flow-place-global flow-check early
 # database and its GDS, so it starts as soon as they are written.
 SIGNOFF_BUILD = flow-final flow-route-image views eco-headroom
 
-# A release run adds the release bars to the recorded run:
-# make signoff-eco SIGNOFF_FLAGS="--record --release"
-SIGNOFF_FLAGS ?= --record
-
 signoff:
 	status=0; \
 	$(MAKE) signoff-closed || status=1; \
@@ -101,7 +97,7 @@ signoff:
 signoff-closed:
 	$(MAKE) $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds
 	status=0; \
-	signoff run signoff/qid.toml -D flow_out=$(FLOW_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full \
+	signoff run signoff/qid.toml -D flow_out=$(FLOW_OUT) -j $(THREADS) --record --out $(BUILD)/signoff/full \
 	  > $(BUILD)/signoff_closed.log 2>&1 & run=$$!; \
 	$(MAKE) -k $(SIGNOFF_BUILD) checks xcheck || status=1; \
 	wait $$run || status=1; \
@@ -111,8 +107,17 @@ signoff-closed:
 signoff-eco:
 	status=0; \
 	$(MAKE) -k eco eco-views eco-check || status=1; \
-	signoff run signoff/qid_eco.toml -D flow_out=$(FLOW_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco || status=1; \
+	signoff run signoff/qid_eco.toml -D flow_out=$(FLOW_OUT) -j $(THREADS) --record --out $(BUILD)/signoff/eco || status=1; \
 	exit $$status
+
+# A release run applies the release bars and compares its figures with
+# runs/signoff.csv, so it can't record them: it follows the recorded run of
+# the same database, in a run of its own
+release-closed:
+	signoff run signoff/qid.toml -D flow_out=$(FLOW_OUT) -j $(THREADS) --release --out $(BUILD)/signoff/release_closed
+
+release-eco:
+	signoff run signoff/qid_eco.toml -D flow_out=$(FLOW_OUT) -j $(THREADS) --release --out $(BUILD)/signoff/release_eco
 
 clean:
 	rm -rf $(BUILD)/*
