@@ -20,6 +20,12 @@ set_clock_uncertainty -hold  8  [all_clocks]
 
 # Shift mode: every flop takes its scan input and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
+
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
+# would leave every register behind a gate unclocked here. SE is held at 0 on
+# the gates themselves, so the gated registers' shift paths are timed like
+# the rest, and each gate's enable is checked at the test clock.
+set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
 # Shift mode: the reset pins drive the resets past the synchronizers
 set_case_analysis 1 [get_ports test_mode]
 

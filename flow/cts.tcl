@@ -88,75 +88,80 @@ clock_tree_synthesis \
 # -----------------------------------------------------------------------------
 
 # The builder hangs an odd register on a buffer one level above the leaves
-# of its branch, 20 to 35 ps ahead of the rest of the branch (R21). Each
-# such register is moved to the nearest leaf net of its branch.
-proc tree_path {iterm} {
-  set buffers {}
-  while {1} {
-    set net [$iterm getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return [list port:[$net getName] $buffers]
+# of its branch, 20 to 35 ps ahead of the rest of the branch (R21). With
+# CTS_LEAF_MOVE=yes each such register is moved to the nearest leaf net of
+# its branch. It is off by default, since no routed database has been built
+# with it and nothing after the move checks the load, slew or hold of the
+# nets it changes.
+if {[info exists ::env(CTS_LEAF_MOVE)] && $::env(CTS_LEAF_MOVE) eq "yes"} {
+  proc tree_path {iterm} {
+    set buffers {}
+    while {1} {
+      set net [$iterm getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        return [list port:[$net getName] $buffers]
+      }
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        return [list [$inst getName] $buffers]
+      }
+      lappend buffers $inst
+      set iterm [$inst findITerm A]
     }
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return [list [$inst getName] $buffers]
-    }
-    lappend buffers $inst
-    set iterm [$inst findITerm A]
   }
-}
 
-set branches [dict create]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match DFF* $master] && ![string match SDF* $master]} {
-    continue
-  }
-  set pin [$inst findITerm CLK]
-  lassign [tree_path $pin] head buffers
-  dict lappend branches $head [list $pin [llength $buffers] [lindex $buffers 0]]
-}
-
-set moved 0
-dict for {head sinks} $branches {
-  set counts [dict create]
-  foreach sink $sinks {
-    dict incr counts [lindex $sink 1]
-  }
-  set leaf_depth [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
-  set leaves [dict create]
-  foreach sink $sinks {
-    lassign $sink pin depth driver
-    if {$depth == $leaf_depth} {
-      dict set leaves [[$pin getNet] getName] $driver
-    }
-  }
-  foreach sink $sinks {
-    lassign $sink pin depth driver
-    if {$depth == $leaf_depth} {
+  set branches [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match DFF* $master] && ![string match SDF* $master]} {
       continue
     }
-    lassign [[$pin getInst] getLocation] x y
-    set best ""
-    set best_distance 0
-    dict for {net_name buffer} $leaves {
-      lassign [$buffer getLocation] bx by
-      set distance [expr {abs($bx - $x) + abs($by - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net_name
-        set best_distance $distance
+    set pin [$inst findITerm CLK]
+    lassign [tree_path $pin] head buffers
+    dict lappend branches $head [list $pin [llength $buffers] [lindex $buffers 0]]
+  }
+
+  set moved 0
+  dict for {head sinks} $branches {
+    set counts [dict create]
+    foreach sink $sinks {
+      dict incr counts [lindex $sink 1]
+    }
+    set leaf_depth [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
+    set leaves [dict create]
+    foreach sink $sinks {
+      lassign $sink pin depth driver
+      if {$depth == $leaf_depth} {
+        dict set leaves [[$pin getNet] getName] $driver
       }
     }
-    set old [[$pin getNet] getName]
-    $pin disconnect
-    $pin connect [$block findNet $best]
-    incr moved
-    puts [format "cts: %s moved from %s (depth %d) to %s (depth %d), %.1f um from its driver" \
-      [[$pin getInst] getName] $old $depth $best $leaf_depth [expr {$best_distance / double($dbu)}]]
+    foreach sink $sinks {
+      lassign $sink pin depth driver
+      if {$depth == $leaf_depth} {
+        continue
+      }
+      lassign [[$pin getInst] getLocation] x y
+      set best ""
+      set best_distance 0
+      dict for {net_name buffer} $leaves {
+        lassign [$buffer getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $net_name
+          set best_distance $distance
+        }
+      }
+      set old [[$pin getNet] getName]
+      $pin disconnect
+      $pin connect [$block findNet $best]
+      incr moved
+      puts [format "cts: %s moved from %s (depth %d) to %s (depth %d), %.1f um from its driver" \
+        [[$pin getInst] getName] $old $depth $best $leaf_depth [expr {$best_distance / double($dbu)}]]
+    }
   }
+  puts "cts: $moved registers moved to a leaf of their branch"
 }
-puts "cts: $moved registers moved to a leaf of their branch"
 
 detailed_placement
 global_connect

@@ -40,7 +40,10 @@ OPENROAD_PY   = openroad -python -exit
 # Detailed routing takes up to 31 GB, so every stage that routes in detail
 # holds this lock and two routers never run at once
 ROUTER_LOCK  ?= build/router.lock
-FLOW_ENV      = FLOW_OUT=$(FLOW_OUT) FLOW_THREADS=$(FLOW_THREADS)
+# CTS_LEAF_MOVE=yes moves registers hung above the leaves of their branch
+# to a leaf net after the tree is built (flow/cts.tcl); off by default
+CTS_LEAF_MOVE ?= no
+FLOW_ENV      = FLOW_OUT=$(FLOW_OUT) FLOW_THREADS=$(FLOW_THREADS) CTS_LEAF_MOVE=$(CTS_LEAF_MOVE)
 FLOW_SCRIPTS  = flow/settings.tcl flow/read_design.tcl flow/checks.tcl
 FLOW_STAMPS   = $(FLOW_OUT)/stamps
 CORNER_SCRIPTS = flow/settings.tcl flow/read_corners.tcl flow/checks.tcl flow/corner_reports.tcl
@@ -78,7 +81,7 @@ FLOW_TOOLS := $(shell yosys -V 2>/dev/null; openroad -version 2>/dev/null)
 
 define flow_stamp
 @mkdir -p $(@D)
-@{ echo "$(FLOW_TOOLS) $(QID_RTL)"; sha256sum $(filter-out flow-force,$^); } | sha256sum > $@.new
+@{ echo "$(FLOW_TOOLS) $(QID_RTL) $(STAMP_SETTINGS)"; sha256sum $(filter-out flow-force,$^); } | sha256sum > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -102,6 +105,7 @@ $(FLOW_STAMPS)/place_detail: $(FLOW_STAMPS)/place_global flow/place_detail.tcl c
 	$(flow_stamp)
 $(FLOW_STAMPS)/report_%:     $(FLOW_STAMPS)/% flow/place_report.tcl constraints/qid_func.sdc constraints/qid_shift.sdc $(FLOW_SCRIPTS) flow-force
 	$(flow_stamp)
+$(FLOW_STAMPS)/cts_tree:     STAMP_SETTINGS = CTS_LEAF_MOVE=$(CTS_LEAF_MOVE)
 $(FLOW_STAMPS)/cts_tree:     $(FLOW_STAMPS)/place_detail flow/cts.tcl constraints/qid_func.sdc $(CORNER_SCRIPTS) flow-force
 	$(flow_stamp)
 $(FLOW_STAMPS)/cts_taps:     $(FLOW_STAMPS)/cts_tree flow/cts_taps.tcl constraints/qid_func.sdc $(CORNER_SCRIPTS) flow-force

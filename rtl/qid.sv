@@ -8,10 +8,14 @@ module qid
   parameter int LANES = 2
 ) (
   // Clocks and resets
+  // Each reset pin clears its own domain and is sampled as data by a plain
+  // synchronizer in the other one
+  /* verilator lint_off SYNCASYNCNET */
   input  logic         clk,
   input  logic         rst_n,
   input  logic         pclk,
   input  logic         presetn,
+  /* verilator lint_on SYNCASYNCNET */
 
   // Ingress stream
   input  logic [127:0] s_axis_tdata,
@@ -55,8 +59,6 @@ module qid
 
   logic core_rst_n_sync;
   logic apb_rst_n_sync;
-  logic core_rst_n_at_pclk;
-  logic apb_rst_n_at_clk;
   logic rst;
   logic prst;
 
@@ -72,21 +74,6 @@ module qid
     .rst_n_in    (presetn),
     .test_mode   (test_mode),
     .rst_n_out   (apb_rst_n_sync)
-  );
-
-  // Each reset also clears the far side of the register handshake
-  qid_reset_sync u_core_reset_at_pclk (
-    .clk         (pclk),
-    .rst_n_in    (rst_n),
-    .test_mode   (test_mode),
-    .rst_n_out   (core_rst_n_at_pclk)
-  );
-
-  qid_reset_sync u_apb_reset_at_clk (
-    .clk         (clk),
-    .rst_n_in    (presetn),
-    .test_mode   (test_mode),
-    .rst_n_out   (apb_rst_n_at_clk)
   );
 
   assign rst  = ~core_rst_n_sync;
@@ -540,10 +527,10 @@ module qid
   qid_regs u_regs (
     .pclk                    (pclk),
     .prst                    (prst),
-    .core_rst_n_at_pclk      (core_rst_n_at_pclk),
+    .core_rst_n              (rst_n),
     .clk                     (clk),
     .rst                     (rst),
-    .apb_rst_n_at_clk        (apb_rst_n_at_clk),
+    .apb_rst_n               (presetn),
     .psel                    (apb_psel),
     .penable                 (apb_penable),
     .pwrite                  (apb_pwrite),

@@ -8,12 +8,12 @@ module qid_regs
   // APB side
   input  logic              pclk,
   input  logic              prst,
-  input  logic              core_rst_n_at_pclk,
+  input  logic              core_rst_n,
 
   // Core side
   input  logic              clk,
   input  logic              rst,
-  input  logic              apb_rst_n_at_clk,
+  input  logic              apb_rst_n,
 
   // APB3 slave
   input  logic              psel,
@@ -53,6 +53,7 @@ module qid_regs
   logic        open_access;
   logic        address_local;
   logic        address_core;
+  logic        core_rst_n_at_pclk;
   logic        core_down;
   logic [31:0] local_read_data;
 
@@ -78,6 +79,17 @@ module qid_regs
   assign address_core = (paddr == REG_AGE_TIMEOUT)
                       | (paddr == REG_STATUS)
                       | ((paddr[11:6] == REG_COUNTER_BASE[11:6]) & (paddr[1:0] == 2'b00));
+
+  // rst_n asserts without relation to pclk, and several flops below take it
+  // as data. Both of its edges therefore cross by one plain synchronizer, so
+  // that every flop sees the assertion at the same edge. Release keeps the
+  // two-edge latency of a reset synchronizer.
+  qid_sync u_core_reset_at_pclk (
+    .clk (pclk),
+    .rst (1'b0),
+    .d   (core_rst_n),
+    .q   (core_rst_n_at_pclk)
+  );
 
   assign core_down = ~core_rst_n_at_pclk;
 
@@ -166,11 +178,20 @@ module qid_regs
   // Core side
   // ---------------------------------------------------------------------------
 
+  logic        apb_rst_n_at_clk;
   logic        core_clear;
   logic        request_at_clk;
   logic [31:0] counters [EVENTS];
   logic [31:0] read_value;
   logic [3:0]  counter_index;
+
+  // presetn crosses into clk the same way, for the same reason
+  qid_sync u_apb_reset_at_clk (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (apb_rst_n),
+    .q   (apb_rst_n_at_clk)
+  );
 
   assign core_clear = rst | ~apb_rst_n_at_clk;
 

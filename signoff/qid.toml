@@ -78,17 +78,17 @@ input_ns = [0.0, 0.1]
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "an asynchronous pin, which asserts at once and is released through u_core_reset_sync on clk and u_core_reset_at_pclk on pclk"
+reason = "an asynchronous pin: on clk it asserts at once and is released through u_core_reset_sync, and it reaches pclk only through the plain two-flop synchronizer u_regs.u_core_reset_at_pclk, which takes both of its edges"
 
 [[crossing]]
 scheme = "reset"
 from   = ["presetn"]
 modes  = ["func"]
-reason = "an asynchronous pin, which asserts at once and is released through u_apb_reset_sync on pclk and u_apb_reset_at_clk on clk"
+reason = "an asynchronous pin: on pclk it asserts at once and is released through u_apb_reset_sync, and it reaches clk only through the plain two-flop synchronizer u_regs.u_apb_reset_at_clk, which takes both of its edges"
 
-# In shift mode test_mode routes both reset pins straight into both domains,
-# past every synchronizer. The tester holds rst_n and presetn high while it
-# shifts, so the pins are static there.
+# In shift mode test_mode routes each reset pin straight into its own domain,
+# past the reset synchronizers. The tester holds rst_n and presetn high while
+# it shifts, so the pins are static there.
 [[crossing]]
 scheme = "other"
 from   = ["rst_n", "presetn"]
