@@ -134,9 +134,19 @@ be tested and watched.
 
 - Two incomplete connections whose DCIDs share both probe indexes cause the
   third to be dropped as a collision until one of them completes or ages.
+- A new connection on another flow tag with the same index value takes the
+  flow-tag index (the specification, section 2.2, rule 3). Every later Initial
+  of the connection that held it then misses, derives keys from the server's
+  connection ID, fails its tag and is dropped (``TAG_FAIL_LANE0`` or
+  ``TAG_FAIL_LANE1``), at a cost of one dropped packet and up to one
+  derivation each.
 - A context that reaches its eighth range, or a pool that runs empty, drops the
   frame, and that ClientHello completes only if the client sends the data
   again.
+- Sixteen connections that leave their ClientHellos incomplete hold every
+  reassembly context for as long as their packets keep their entries from
+  aging. Meanwhile the CRYPTO data of every other connection is dropped
+  (``NO_CONTEXT``).
 - The key-latency figure is bounded over APB by polling the ``KEYS_DERIVED``
   counter, so it reads up to about 45 cycles above the true latency (1,915
   cycles as an upper bound against the limit of 2,000). The loaded figure is

@@ -132,8 +132,9 @@ Pin          func                         shift      Notes
 ===========  ===========================  =========  =================================
 
 Each reset asserts asynchronously and is released through a two-flop
-synchronizer in its own domain and another in the other domain, which clears
-that side of the register handshake. The minimum length is four ``pclk``
+synchronizer in its own domain. It reaches the other domain's side of the
+register handshake only through a plain two-flop synchronizer, which takes
+both of its edges. The minimum length is four ``pclk``
 cycles (40 ns) for either reset, which also covers four ``clk`` cycles. The
 chip can drive either reset alone and without relation to either clock. While
 ``rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are held low by the
@@ -196,7 +197,10 @@ The kit ships one set of extraction rules, so both SPEF files hold the same
 parasitics. The SRAMs have a typical Liberty view only, which serves both
 corners under a 10% derate, so every arc that passes an SRAM is an estimate.
 ``shift`` has no Liberty model, so shift timing at the chip level takes
-``qid.v`` and the SPEF with ``qid_shift.sdc``. Both SDC files hold plain
+``qid.v`` and the SPEF with ``qid_shift.sdc``. In ``qid_shift.sdc`` the SE
+pin of every clock gate is held at 0 although ``scan_en`` is at 1, because
+OpenSTA passes no clock edge through an ICG whose SE is held at 1 and would
+leave the registers behind the gates unclocked. Both SDC files hold plain
 values only (clock latencies and port delays already resolved), and each is
 read back alone on the written netlist before it is kept, so they need none of
 the project's scripts.
@@ -312,7 +316,7 @@ output folder, and ``make check-scan`` simulates a shift through all 16 chains.
 
 In ``shift`` the tester drives ``clk`` and ``pclk`` from separate pins at
 10 ns, ``scan_en`` and ``test_mode`` are high, ``scan_en`` opens every clock
-gate, and ``test_mode`` takes both reset pins past their synchronizers. The
+gate, and ``test_mode`` takes both reset pins past their reset synchronizers. The
 tester holds ``rst_n`` and ``presetn`` high while it shifts. Only ``func`` and
 ``shift`` are constrained, since the specification names no other mode.
 

@@ -50,7 +50,11 @@ Port                         Dir   Clock  Function
 
 Registers are 32 bits wide at word addresses. ``ID`` and ``SCRATCH`` live on
 ``pclk`` and complete without wait states. All others live on ``clk`` and
-complete after the clock-domain handshake, a few ``pclk`` cycles later.
+complete after the clock-domain handshake, with three wait states. After an
+access to a ``clk`` register the APB side takes no access until the
+acknowledge has fallen, so an access whose setup phase follows at once takes
+two more wait states, and one that follows a single idle ``pclk`` cycle takes
+one more.
 
 ==========  ============  ====  ===========  ===================================
 Address     Name          Type  Reset        Function
@@ -58,7 +62,9 @@ Address     Name          Type  Reset        Function
 0x000       ID            RO    0x51490001   block identifier
 0x004       SCRATCH       RW    0x00000000   free for software
 0x008       AGE_TIMEOUT   RW    0x00000400   bits 15:0, aging timeout in units of
-                                             1,024 cycles, 0 turns aging off
+                                             1,024 cycles, 0 turns aging off.
+                                             Bits 31:16 read as zero, and writes
+                                             to them are ignored
 0x00C       STATUS        RO    0x00000000   bits 6:0 live entries, bits 12:8
                                              contexts in use
 0x040+4n    COUNTER n     RO    0x00000000   event counter n (table below),
@@ -90,11 +96,12 @@ n    Name                   Counts
 
 A write to a read-only register is ignored without error. An access to any
 other address completes with ``apb_pslverr`` high and read data zero. An access
-to a ``clk`` register while ``rst_n`` is low, or before the core side has left
-reset, completes with ``apb_pslverr`` high, read data zero, and no write. The
-APB side learns of the core reset through a two-flop synchronizer. A core
-access that is taken up while ``rst_n`` is low fails, and one taken up at the
-third rising edge of ``pclk`` after ``rst_n`` rises, or later, completes
+to a ``clk`` register that is taken up while ``rst_n`` is low completes with
+``apb_pslverr`` high, read data zero, and no write. The APB side samples
+``rst_n`` through a plain two-flop synchronizer and sees the core reset two
+rising edges of ``pclk`` after ``rst_n`` falls (three at most), so an access
+taken up at an earlier edge after the fall waits until then. One taken up at
+the third rising edge of ``pclk`` after ``rst_n`` rises, or later, completes
 normally. One taken up at the first or second edge may do either, and when it
 fails it has no effect. An access is taken up at the edge that ends its setup
 phase.

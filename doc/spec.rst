@@ -82,8 +82,8 @@ holds:
   end lies beyond the last byte received
 
 A packet of more than 2,048 bytes is dropped and counted in ``DROP_SIZE``, and
-its remaining beats are accepted and discarded. Such a packet is counted only
-there, whatever its header. Every packet that reaches its last
+its remaining beats are accepted, one a cycle, and discarded. Such a packet is
+counted only there, whatever its header. Every packet that reaches its last
 beat within 2,048 bytes and passes the checks is counted in ``PACKET_IN``.
 
 2.2 Connection lookup
@@ -115,9 +115,9 @@ Lookup takes the first rule that applies:
    queued with that entry and marked as a flow-tag match. A delivered entry is
    matched too, so that the client's later Initials (which carry the server's
    connection ID) are decrypted with the keys they were sent under and start no
-   derivation. Their CRYPTO data is then discarded by reassembly. A new
-   connection from the same socket fails its tag under the old keys and is
-   looked up again as a retry.
+   derivation while the index names the entry. Their CRYPTO data is then
+   discarded by reassembly. A new connection from the same socket fails its
+   tag under the old keys and is looked up again as a retry.
 3. An entry is allocated at the first of ``h0`` and ``h1`` that is free, or is
    delivered with no packet in flight, or has aged (section 2.9) with no packet
    in flight and is not deriving. The entry becomes deriving, its DCID, flow
@@ -183,10 +183,12 @@ rewritten in part. A 64-bit vector marks the entries whose keys are written. It
 is cleared for an entry when the entry is allocated.
 
 A hash-subkey job has priority over packets. It is offered to every lane, and
-the first lane to reach a block-pair boundary takes it. Packets are dispatched
-oldest first among those whose keys are written, to the lowest-numbered idle
-lane. Dispatch also arbitrates the lanes' reads of the ingress buffer, round
-robin, one word a cycle.
+the first lane to reach a block-pair boundary takes it. Dispatch chooses the
+next packet when the previous one has been handed to a lane, oldest first among
+those whose keys are written then, reads its keys and gives it to the
+lowest-numbered idle lane. A packet whose keys are written after that choice
+waits behind the chosen one. Dispatch also arbitrates the lanes' reads of the
+ingress buffer, round robin, one word a cycle.
 
 2.5 Cipher lane
 ---------------
@@ -256,9 +258,10 @@ so the first and last word of each frame are merged with the stored word by
 read-modify-write. Frame reads, frame writes and ClientHello output reads reach
 the macros in issue order through one register stage, with frame operations
 first, so every read sees every earlier write and no forwarding path is
-needed. Data that overlaps earlier data replaces it. Completion is tested only
-after the frame's last word is written, so that the output never reads a word
-whose data is still in the merge pipeline.
+needed. Data that overlaps earlier data replaces it. A client must not change
+data that it sends again (RFC 9000, sections 2.2 and 19.6), so the outcome for
+a connection that does is free. Completion is tested only after the frame's last word is written, so
+that the output never reads a word whose data is still in the merge pipeline.
 
 Received ranges are kept as a sorted linked list for each context in a shared
 pool of 64 words (first byte, 11 bits; last byte, 11 bits; next pointer,
@@ -278,8 +281,9 @@ A CRYPTO frame is handled by the first rule that applies:
 5. Otherwise the data is written and the ranges updated.
 
 Once the first range starts at byte 0 and covers 4 bytes, the handshake header
-is read. A type other than 1 abandons the ClientHello (``HELLO_BAD_TYPE``), and
-a length that makes the message longer than 2,048 bytes abandons it
+is read from the stored data after every frame that falls in that range. A
+type other than 1 abandons the ClientHello (``HELLO_BAD_TYPE``), and a length
+that makes the message longer than 2,048 bytes abandons it
 (``HELLO_OVERSIZE``). When the first range covers the whole message (4 bytes
 plus the length), the entry is marked delivered at once, the context is
 detached from the entry, and the message is streamed out, after which the
@@ -340,12 +344,14 @@ runs on ``pclk`` (100 MHz, asynchronous). Every register behind APB except
 acknowledge handshake, with address and data held stable while the request is
 open. No multi-bit value crosses bit by bit.
 
-Each reset asserts asynchronously and is released through a two-flop
-synchronizer of its own domain, and is also synchronized into the other domain
-to clear that side of the handshake. All other flops reset synchronously. The
-minimum reset length is four ``pclk`` cycles (40 ns) for either reset, which
-also covers four ``clk`` cycles. In ``shift`` mode ``test_mode`` bypasses the
-synchronizers.
+Each reset pin asserts the reset of its own domain asynchronously, and a
+two-flop reset synchronizer releases it. The pin reaches the other domain's
+side of the register handshake only through a plain two-flop synchronizer,
+which delays both of its edges by two clock edges of that domain (three at
+most). All other resets are synchronous. The minimum reset length is four
+``pclk`` cycles (40 ns) for either reset, which also covers four ``clk``
+cycles. In ``shift`` mode ``test_mode`` bypasses the two reset synchronizers
+but not the plain ones.
 
 While ``rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are low, cut
 by the pin itself, and every clock gate of the core is open. While
@@ -447,6 +453,10 @@ first block pair (sample reads, the mask block, packet number decoding), 37
 block pairs of 20 cycles, and about 24 cycles for the last block, the length
 block and the tag. Two lanes then carry 32 bytes in about 11.1 cycles. The
 bench measures 11.54 cycles at the ports, input parse and dispatch included.
+
+Ingress and lookup take about 21 cycles and one a beat for each packet, which
+is about 24 cycles for a short packet (three beats), also when the packet needs
+only a lookup (a hit on a delivered entry).
 
 6.4 Size
 --------
