@@ -229,5 +229,19 @@ derate, so every figure here is an estimate.
      - 133,748
      - 15,574
 
+   * - :doc:`r22_eco_on_r21`
+     - ``make signoff-eco`` on the R21 closed database (``f45df79``): ECO
+       steps, views and ``eco-check`` to the end (0 banned instances, 290
+       changes beyond replacement); sign-off refused ``--release`` with
+       ``--record``, and the recorded run stopped with the session, no
+       verdict
+     - +3.1 (flow, SS, updated rules)
+     - 0
+     - 3.5 (FF, flow)
+     - n/a
+     - 0 violations (ECO router)
+     - 133,768
+     - n/a
+
 The bench, mutant and model runs that decided the RTL are recorded in
 :doc:`r04_bench_and_mutants`.
