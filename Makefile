@@ -12,7 +12,7 @@ RTL_FILES    := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open
 SRAM_MODELS  := $(wildcard sram/*.sv)
 UNIT_BENCHES := $(wildcard tb/unit/*_tb.sv)
 
-.PHONY: all lint unit xcheck bench mutants early model model-test ci signoff signoff-closed signoff-eco release-closed release-eco clean
+.PHONY: all lint unit unit-regs xcheck bench mutants early model model-test ci signoff signoff-closed signoff-eco release-closed release-eco clean
 
 all: lint unit model-test
 
@@ -37,6 +37,10 @@ unit:
 	  ! grep -q FAIL $(BUILD)/unit/$$top.log; \
 	  grep -q PASS $(BUILD)/unit/$$top.log; \
 	done
+
+# The register file's reset bench alone, for CI
+unit-regs:
+	$(MAKE) unit UNIT_BENCHES=tb/unit/qid_regs_tb.sv
 
 # Four-state simulation: no control output unknown after reset
 xcheck:
@@ -69,7 +73,7 @@ early: flow-place-global
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: lint model-test xcheck mutants flow-place-global flow-check early
+ci: lint model-test xcheck unit-regs mutants flow-place-global flow-check early
 
 # -----------------------------------------------------------------------------
 # Full sign-off

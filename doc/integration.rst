@@ -139,9 +139,9 @@ cycles (40 ns) for either reset, which also covers four ``clk`` cycles. The
 chip can drive either reset alone and without relation to either clock. While
 ``rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are held low by the
 pin itself, and while ``presetn`` is low, ``apb_pready`` is low. An APB access
-to a core register completes with ``apb_pslverr`` while ``rst_n`` is low, and
-may do so when it is taken up at the first or second ``pclk`` edge after
-``rst_n`` rises. The reset rules are given in the
+to a core register that is taken up while ``rst_n`` is low completes with
+``apb_pslverr``, and may do so when it is taken up at the first or second
+``pclk`` edge after ``rst_n`` rises. The reset rules are given in the
 specification (*qid, QUIC Initial Decryptor and ClientHello Extractor*),
 section 4, and the access rule after reset in *qid Interface*, section 2.
 

@@ -100,7 +100,13 @@ to a ``clk`` register that is taken up while ``rst_n`` is low completes with
 ``apb_pslverr`` high, read data zero, and no write. The APB side samples
 ``rst_n`` through a plain two-flop synchronizer and sees the core reset two
 rising edges of ``pclk`` after ``rst_n`` falls (three at most), so an access
-taken up at an earlier edge after the fall waits until then. One taken up at
+taken up at an earlier edge after the fall waits until then. An access in
+flight when ``rst_n`` falls completes normally if the core side acknowledged
+it before the fall, and the reset then clears what it wrote. Otherwise it
+completes with ``apb_pslverr`` high, read data zero, and no write. Near the
+fall either may happen. When ``presetn`` falls during an access to a ``clk``
+register, the transfer is dropped and its write may or may not take effect.
+One taken up at
 the third rising edge of ``pclk`` after ``rst_n`` rises, or later, completes
 normally. One taken up at the first or second edge may do either, and when it
 fails it has no effect. An access is taken up at the edge that ends its setup

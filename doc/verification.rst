@@ -362,13 +362,12 @@ The following are not covered by the bench:
 - The figure starts at the packet's last beat. For a 1,200-byte Initial the
   header bytes arrive about 73 cycles earlier, and a reading of the limit that
   starts at those bytes would add the packet's own transfer time.
-- The interface specification makes a core register access fail when it is
-  taken up at the first or second ``pclk`` edge after ``rst_n`` rises. The
-  design completes both normally and fails only accesses taken up while
-  ``rst_n`` is low. Until the two agree, the bench checks the last edge in
-  reset and the third edge after it exactly, and at the first and second
-  edges only that the outcome is consistent (``pslverr`` with zero read data
-  and no write, or a normal completion).
+- The interface specification lets a core register access taken up at the
+  first or second ``pclk`` edge after ``rst_n`` rises either fail or
+  complete. The bench checks the last edge in reset and the third edge after
+  it exactly, and at the first and second edges only that the outcome is
+  consistent (``pslverr`` with zero read data and no write, or a normal
+  completion).
 - The specification gives no edge-exact rule for the end of ``presetn`` as
   seen by the core, so only an access in the first cycle after it is checked.
 - The timing of egress beats is not checked beyond the handshake rules. A
