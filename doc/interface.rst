@@ -102,9 +102,10 @@ to a ``clk`` register that is taken up while ``rst_n`` is low completes with
 rising edges of ``pclk`` after ``rst_n`` falls (three at most), so an access
 taken up at an earlier edge after the fall waits until then. An access in
 flight when ``rst_n`` falls completes normally if the core side acknowledged
-it before the fall, and the reset then clears what it wrote. Otherwise it
-completes with ``apb_pslverr`` high, read data zero, and no write. Near the
-fall either may happen. When ``presetn`` falls during an access to a ``clk``
+it one ``pclk`` cycle or more before the fall, and the reset then clears what
+it wrote. If the core side had not acknowledged it by the fall, it completes
+with ``apb_pslverr`` high, read data zero, and no write. In between either
+may happen. When ``presetn`` falls during an access to a ``clk``
 register, the transfer is dropped and its write may or may not take effect.
 One taken up at
 the third rising edge of ``pclk`` after ``rst_n`` rises, or later, completes

@@ -171,6 +171,48 @@ module qid_regs_tb;
   endfunction
 
   // ===========================================================================
+  // Acknowledge timing
+  // ===========================================================================
+
+  // The APB side counts an acknowledge only once a pclk edge has sampled it,
+  // and the core reset clears it at once, so a fall up to one pclk cycle
+  // after the acknowledge may go either way. Before it, a fall within two
+  // clk cycles may too. The acknowledge comes two to three clk cycles after
+  // the take-up, so a wider margin before it would leave no fall far before.
+  localparam int      FAR_MARGIN   = 2;
+  localparam realtime PCLK_PERIOD  = 10.0;
+
+  realtime clk_first         = 0.0;
+  realtime clk_period        = 0.0;
+  realtime acknowledge_time  = 0.0;
+  int      acknowledge_edges = 0;
+
+  initial begin
+    @(posedge clk);
+    clk_first = $realtime;
+    @(posedge clk);
+    clk_period = $realtime - clk_first;
+  end
+
+  always @(posedge dut.core_acknowledge) begin
+    acknowledge_time = $realtime;
+  end
+
+  // Time of the n-th rising edge of clk after t
+  function automatic realtime clk_edge_after(input realtime t, input int n);
+    return clk_first + clk_period * ($floor((t - clk_first) / clk_period) + n);
+  endfunction
+
+  // Fewest clk edges seen from a take-up to its acknowledge, without reset
+  function automatic void learn_acknowledge(input int take_up);
+    int edges;
+    edges = int'((acknowledge_time - clk_edge_after(edge_time(take_up), 1)) / clk_period) + 1;
+    if (acknowledge_edges == 0 || edges < acknowledge_edges) begin
+      acknowledge_edges = edges;
+    end
+  endfunction
+
+  // ===========================================================================
   // Checks and expected values
   // ===========================================================================
 
@@ -184,12 +226,21 @@ module qid_regs_tb;
   int          count_expected  = 0;
   logic [31:0] scratch_expected = '0;
 
+  int          far_after       = 0;
+  int          far_before      = 0;
+  int          near            = 0;
+  int          completed_count = 0;
+  int          refused_count   = 0;
+
   function automatic void fail(input string text);
     errors++;
     $display("ERROR at %0t: %s: %s", $realtime, case_name, text);
   endfunction
 
   task automatic finish_run();
+    $display("rst_n in flight: %0d far after the acknowledge, %0d far before, %0d near",
+             far_after, far_before, near);
+    $display("rst_n in flight: %0d completed, %0d refused", completed_count, refused_count);
     $display("%0d cases, %0d request and %0d acknowledge edges held, %0d pclk cycles",
              cases, held_request, held_acknowledge, pclk_edge);
     if (errors == 0) begin
@@ -318,6 +369,13 @@ module qid_regs_tb;
     end
   endtask
 
+  task automatic expect_wait_states(input int count);
+    if (result_done - result_take_up - 1 != count) begin
+      fail($sformatf("%s took %0d wait states, expected %0d", result_name,
+                     result_done - result_take_up - 1, count));
+    end
+  endtask
+
   task automatic wait_until_edge(input int k);
     while (pclk_edge < k) begin
       @(negedge pclk);
@@ -356,6 +414,7 @@ module qid_regs_tb;
 
     // A local access right after a core one waits out the handshake release
     read_expect(REG_ID, ID_VALUE);
+    expect_wait_states(2);
     read_expect(REG_SCRATCH, scratch_expected);
     expect_no_wait();
     scratch_expected = $urandom;
@@ -399,31 +458,81 @@ module qid_regs_tb;
 
   string kind_name [3] = '{"AGE_TIMEOUT written", "STATUS read", "counter read"};
 
-  // A core access in flight when rst_n falls. The first access after the
-  // reset is taken up at the third edge after rst_n rises plus the delay.
+  // A core access in flight when rst_n falls, from its take-up to its
+  // completion. The first access after the reset is taken up at the third
+  // edge after rst_n rises plus the delay.
   task automatic core_reset_during_access(input int kind, input realtime phase, input realtime length,
                                           input int delay);
     int          take_up;
     realtime     fall;
+    realtime     distance;
     logic [15:0] value;
+    logic [31:0] data_expected;
+    bit          acknowledged;
+    bit          far;
+    bit          completed;
+    bit          refused;
+    string       timing;
     take_up = pclk_edge + 1;
     fall    = edge_time(take_up) + phase;
-    start_case("rst_n", kind_name[kind], take_up + 1, fall, length);
+    start_case("rst_n", kind_name[kind], edge_after(fall), fall, length);
     value = ~AGE_TIMEOUT_RESET ^ 16'(cases);
+
+    case (kind)
+      0:       data_expected = 32'b0;
+      1:       data_expected = STATUS_VALUE;
+      default: data_expected = 32'(count_expected);
+    endcase
 
     fork
       drive_core_reset(fall, length);
-      begin
-        case (kind)
-          0:       transfer(1'b1, REG_AGE_TIMEOUT, {16'b0, value});
-          1:       transfer(1'b0, REG_STATUS, '0);
-          default: transfer(1'b0, REG_COUNTER_USED, '0);
-        endcase
-        expect_refused();
-      end
+      case (kind)
+        0:       transfer(1'b1, REG_AGE_TIMEOUT, {16'b0, value});
+        1:       transfer(1'b0, REG_STATUS, '0);
+        default: transfer(1'b0, REG_COUNTER_USED, '0);
+      endcase
     join
     age_expected   = AGE_TIMEOUT_RESET;
     count_expected = 0;
+
+    // Acknowledge against the fall
+    acknowledged = acknowledge_time > edge_time(take_up) && acknowledge_time < fall;
+    if (acknowledged) begin
+      distance = fall - acknowledge_time;
+      timing   = $sformatf("fall %0.4f ns after the take-up, acknowledged %0.3f ns before it",
+                           phase, distance);
+    end else begin
+      distance = clk_edge_after(edge_time(take_up), acknowledge_edges) - fall;
+      timing   = $sformatf("fall %0.4f ns after the take-up, acknowledge due %0.3f ns after it",
+                           phase, distance);
+    end
+    far = acknowledge_edges > 0
+       && distance >= FAR_MARGIN * clk_period + (acknowledged ? PCLK_PERIOD : 0.0);
+
+    // Outcome
+    completed = !result_aborted && !result_error && (kind == 0 || result_data === data_expected);
+    refused   = !result_aborted && result_error && result_data === 32'b0;
+    if (!completed && !refused) begin
+      fail($sformatf("%s, %s: aborted %0d, pslverr %0d, read data %h, expected %h, or zero with pslverr",
+                     result_name, timing, result_aborted, result_error, result_data, data_expected));
+    end else if (far && acknowledged && refused) begin
+      fail($sformatf("%s, %s: pslverr, expected normal completion", result_name, timing));
+    end else if (far && !acknowledged && completed) begin
+      fail($sformatf("%s, %s: completed normally, expected pslverr", result_name, timing));
+    end
+
+    if (!far) begin
+      near++;
+    end else if (acknowledged) begin
+      far_after++;
+    end else begin
+      far_before++;
+    end
+    if (completed) begin
+      completed_count++;
+    end else if (refused) begin
+      refused_count++;
+    end
 
     if (pclk_edge > rise_edge + 1 + delay) begin
       fail($sformatf("the access met by the reset ended at %s", edge_name(result_done)));
@@ -512,6 +621,62 @@ module qid_regs_tb;
     check_registers();
   endtask
 
+  string follower_name [5] = '{"ID read", "SCRATCH read", "SCRATCH write", "STATUS read",
+                                "AGE_TIMEOUT write"};
+
+  // Wait states of an access that follows a core access after 0 to 3 idle
+  // pclk cycles
+  task automatic access_after_core(input bit core_write, input int idle, input int follower);
+    int wait_expected;
+    cases++;
+    case_name = $sformatf("case %0d, %s after an AGE_TIMEOUT %s and %0d idle pclk cycle%s", cases,
+                          follower_name[follower], direction_name(core_write), idle,
+                          (idle == 1) ? "" : "s");
+
+    repeat (2) @(negedge pclk);
+    if (core_write) begin
+      age_expected = 16'($urandom);
+      write_expect(REG_AGE_TIMEOUT, {16'b0, age_expected});
+    end else begin
+      read_expect(REG_AGE_TIMEOUT, {16'b0, age_expected});
+    end
+    expect_wait_states(3);
+    learn_acknowledge(result_take_up);
+
+    repeat (idle) @(negedge pclk);
+    wait_expected = (idle < 2) ? 2 - idle : 0;
+    case (follower)
+      0: read_expect(REG_ID, ID_VALUE);
+      1: read_expect(REG_SCRATCH, scratch_expected);
+      2: begin
+        scratch_expected = $urandom;
+        write_expect(REG_SCRATCH, scratch_expected);
+      end
+      3: begin
+        read_expect(REG_STATUS, STATUS_VALUE);
+        wait_expected += 3;
+      end
+      default: begin
+        age_expected = 16'($urandom);
+        write_expect(REG_AGE_TIMEOUT, {16'b0, age_expected});
+        wait_expected += 3;
+      end
+    endcase
+    expect_wait_states(wait_expected);
+  endtask
+
+  task automatic wait_states_after_core();
+    for (int core_write = 0; core_write < 2; core_write++) begin
+      for (int idle = 0; idle < 4; idle++) begin
+        for (int follower = 0; follower < 5; follower++) begin
+          access_after_core(core_write[0], idle, follower);
+        end
+      end
+    end
+    read_expect(REG_SCRATCH, scratch_expected);
+    read_expect(REG_AGE_TIMEOUT, {16'b0, age_expected});
+  endtask
+
   // A core write on its way through clk when presetn falls. The APB side
   // drops the transfer, the core keeps its values, and an access set up in
   // the first pclk cycle after presetn rises completes.
@@ -553,8 +718,10 @@ module qid_regs_tb;
   // Sequence
   // ===========================================================================
 
-  realtime met_phases [10] = '{0.0505, 0.9305, 1.8505, 2.7705, 3.9805, 5.2205, 6.4105, 7.6305,
-                               8.8505, 9.9505};
+  realtime met_phases [24] = '{0.0505, 0.4705, 0.9305, 1.3905, 1.8505, 2.3105, 2.7705, 3.2305,
+                               3.9805, 5.2205, 6.4105, 7.6305, 8.8505, 9.9505, 10.0505, 12.5105,
+                               15.0005, 19.9505, 20.0505, 25.3305, 29.9505, 30.0505, 35.1105,
+                               39.9505};
   realtime probe_phases [3] = '{0.0505, 5.0005, 9.9505};
   realtime apb_phases [10] = '{2.4005, 3.5505, 5.1505, 8.9505, 9.9505, 10.0505, 13.3305, 19.9505,
                                24.6105, 29.4505};
@@ -570,6 +737,7 @@ module qid_regs_tb;
     rise_edge = pclk_edge + 1;
     repeat (4) @(negedge pclk);
     check_registers();
+    wait_states_after_core();
 
     for (int hold = 0; hold < 2; hold++) begin
       hold_enable = hold[0];
@@ -605,6 +773,7 @@ module qid_regs_tb;
       end
     end
 
+    wait_states_after_core();
     finish_run();
   end
 
