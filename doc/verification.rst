@@ -142,14 +142,18 @@ Run                       Checks                                               C
                           2,040); a frame ending at byte 2,049 (offset 2,044)
                           and ``HELLO_OVERSIZE`` by length field and by frame
                           end
-``test=aging``            AGE_TIMEOUT rewritten 24 times between 0x8000 and    R5, R6                     0.7 s
+``test=aging``            AGE_TIMEOUT rewritten 24 times between 0x8000 and    R5, R6, entry reuse        0.9 s
                           0x7FFF during traffic; timeout of two units against
                           eight queued derivations, with a connection whose
                           two indexes are held by aged deriving entries
                           (``DROP_COLLISION``); timeout of one unit while
                           packets are in the lanes; an idle incomplete
                           connection aged out with its context; every entry
-                          aged at the end (``ENTRY_AGED``, STATUS zero)
+                          aged at the end (``ENTRY_AGED``, STATUS zero). At
+                          six units, a new ID whose first index holds a
+                          ready entry that has not aged and whose second
+                          index is free after an entry aged out there
+                          (STATUS two live, the held ClientHello completes)
 ``test=sequential``       64 connections one at a time, each delivered before  table reuse, range pool    2.0 s
                           the next, some flow tags reused, packets after
                           delivery. Most ClientHellos are sent as alternate
@@ -281,32 +285,36 @@ workload_end_ns                           31,121.326  first beat of the packet a
 2.2 Mutants
 -----------
 
-The sign-off mutant check caught 26 of 30 mutants in the draw over all
-modules (26 required) and 17 of 20 in the control-logic draw (14 required)
-before ``test=entries`` was added, and 27 of 30 and 19 of 20 with it (commit
-``abb2c6f``). That run catches three of the seven survivors, as the
-following table shows. Each was applied by hand to a copy
-of the RTL and also selected in the sign-off tool's mutated netlist, and in
-both the run fails with the message given, while it passes on the clean RTL.
+The sign-off mutant check draws 30 mutants over all modules and 20 from the
+control logic, and the draw follows the RTL. On the present RTL the bench
+catches 26 of 30 in the draw over all modules (26 required) and 19 of 20 in
+the control draw (14 required). One further control mutant is proved
+equivalent by the tool and one is set aside by its rule.
+
+One survivor got a test, as the following table shows. It was applied by
+hand to a copy of the RTL and also selected in the sign-off tool's mutated
+netlist, and in both the run fails with the message given, while it passes
+on the clean RTL.
 
 =======================================  ======================================
-Survivor                                 Failure in ``test=entries``
+Survivor                                 Failure in ``test=aging``
 =======================================  ======================================
-Aging sweep that frees no ready entry    One entry live after a ready
-(one entry)                              connection on every index aged
-Entry in-flight test in the hold case    A forged Initial's entry left live
-stuck at 0 (one entry)                   after its failure met a lookup of it
-Leave queue holding one position on a    Two entries that never age out after
-pop                                      two failures met in one cycle
+Age of the first index loaded in every   STATUS shows one live entry, two
+lookup cycle but the plan cycle, so      expected, after a new ID whose first
+that the decision sees the age of the    index holds a ready entry that has not
+word at the second index                 aged and whose second index is free
+                                         but holds the word of an aged entry.
+                                         The new ID took the ready entry
 =======================================  ======================================
 
-The other four cannot be seen at the ports, for the reasons in the following
-table, and stay survivors. Each of them passed all twelve runs on the sign-off
-tool's mutated netlist.
+The other five cannot be seen at the ports in any mode that the
+specification defines, for the reasons in the following table, and stay
+survivors. Each of them passed all twelve runs on the sign-off tool's
+mutated netlist.
 
-=======================================  =====================================
+=======================================  ======================================
 Survivor                                 Reason
-=======================================  =====================================
+=======================================  ======================================
 Reassembly skip state ending at once     The data beats of a discarded frame
 (end condition stuck at 1)               then arrive in the idle state, which
                                          takes only header and end beats, so
@@ -336,10 +344,28 @@ Range macro on the inverted core clock   The net named is the core clock at
 Output read blocked by every frame       Delays ClientHello beats only. Data,
 operation                                order and handshake are unchanged,
                                          and egress timing is not specified
-=======================================  =====================================
+Core reset synchronizer not bypassed     In ``func`` ``test_mode`` is low, and
+in ``shift`` (``test_mode`` stuck at 0   the RTL takes the synchronizer output
+at ``u_core_reset_sync``)                as well. In ``shift`` the tester holds
+                                         ``rst_n`` high, and the synchronizer
+                                         output is high from the second
+                                         ``clk`` edge after ``rst_n`` rose,
+                                         as the pin is. The two differ only
+                                         when ``rst_n`` rises while
+                                         ``test_mode`` is high, or in the
+                                         first two edges of a shift that
+                                         follows power-up without a reset.
+                                         The documents define neither case,
+                                         so the bench has no rule to test
+                                         there and keeps ``test_mode`` low.
+                                         Even in those cases the core reset
+                                         reaches only synchronous reset terms
+                                         and clock-gate enables, which
+                                         ``scan_en`` overrides in shift
+=======================================  ======================================
 
-The first three reasons are inferred from the RTL's sequencing and are not
-proven.
+The first three reasons and the last sentence of the fifth are inferred from
+the RTL's sequencing and the scan insertion, and are not proven.
 
 3 Limits
 ========

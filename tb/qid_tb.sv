@@ -1731,6 +1731,75 @@ module qid_tb;
     if (live != 0 || contexts != 0) begin
       fail($sformatf("%0d entries and %0d contexts left after aging", live, contexts));
     end
+
+    ready_entry_beside_aged_word();
+  endtask
+
+  // A new ID whose first index holds a ready entry that has not aged must
+  // take its free second index, also when the word there still carries the
+  // timestamp of an entry that aged out. Six units keep the ready entry
+  // young through its key derivation and let the other one age.
+  task automatic ready_entry_beside_aged_word();
+    Connection gone;
+    Connection ready;
+    Connection newcomer;
+    bytes_t dcid;
+    logic [31:0] tag;
+    logic [5:0] x;
+    logic [5:0] y;
+    int live;
+    int contexts;
+    pick_index_pair(x, y, index_used);
+    index_used[x] = 1'b1;
+    index_used[y] = 1'b1;
+    apb_write(ADDRESS_AGE_TIMEOUT, 32'd6);
+
+    // Entry at the second index ages out
+    dcid = dcid_for_index(y, random_range(8, 20));
+    tag = new_flow_tag(1'b1);
+    gone = new(connection_count++, dcid, tag);
+    void'(send(keepalive_of(gone, 0)));
+    count(PACKET_IN, 1);
+    count(KEYS_DERIVED, 1);
+    count(ENTRY_AGED, 1);
+    wait_sent();
+    wait_counter(KEYS_DERIVED, expected_low[KEYS_DERIVED], 20000);
+    wait_live(0, 12000, "after the entry at the second index aged");
+
+    // Ready connection at the first index
+    dcid = dcid_for_index(x, random_range(8, 20));
+    tag = new_flow_tag(1'b1);
+    ready = new(connection_count++, dcid, tag);
+    ready.hello = make_hello(random_range(600, 1200));
+    void'(send(packet_of(ready, span(0, 300), 1'b0)));
+    count(PACKET_IN, 1);
+    count(KEYS_DERIVED, 1);
+    wait_sent();
+    wait_counter(KEYS_DERIVED, expected_low[KEYS_DERIVED], 20000);
+    wait_cycles(800);
+
+    // New ID on both indexes
+    dcid = dcid_at(x, y);
+    tag = new_flow_tag(1'b1);
+    newcomer = new(connection_count++, dcid, tag);
+    newcomer.hello = make_hello(random_range(200, 600));
+    void'(send(whole_hello(newcomer, 1, 1'b0)));
+    count(PACKET_IN, 1);
+    count(KEYS_DERIVED, 1);
+    expect_hello(newcomer, "new ID beside a ready entry");
+    wait_sent();
+    wait_cycles(200);
+    read_status(live, contexts);
+    if (live != 2) begin
+      fail($sformatf("%0d live entries after a new ID whose first index holds a ready entry that has not aged, 2 expected",
+                     live));
+    end
+
+    // The ready connection keeps its entry and context
+    void'(send(packet_of(ready, span(300, ready.hello.size() - 300), 1'b0)));
+    count(PACKET_IN, 1);
+    expect_hello(ready, "ready entry beside an aged word");
+    wait_delivered();
   endtask
 
   // Pieces in order, a new packet whenever one would carry over 900 bytes
