@@ -88,6 +88,16 @@ README too.
   specification's estimate of about 52,000.
 - The design's known weakness in the received-range pool and the testbench's
   limits are given in *qid Verification Plan*, section 3.
+- The RTL of this release takes the core reset, with its asynchronous
+  assertion, as plain data into several ``pclk`` flops of the register
+  handshake (and ``presetn`` likewise into ``clk``). A ``rst_n`` that falls
+  near a ``pclk`` edge during a core-register access can let the access's
+  write land after the reset and hang every later core-register access
+  until ``presetn`` is pulsed. Commit ``6a23c14`` mends it.
+- The ``shift`` constraints of this release hold every clock gate's SE at 1,
+  so OpenSTA clocks no register behind a gate in ``shift``. Shift hold of
+  those registers was not judged by these sign-off runs, and the hand-off
+  ``qid_shift.sdc`` has the same gap. Commit ``6a23c14`` mends it.
 
 5 After the Release
 ===================
