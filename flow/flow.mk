@@ -103,7 +103,7 @@ $(FLOW_STAMPS)/place_global: $(FLOW_STAMPS)/place_cells flow/scan_stitch.py flow
 	$(flow_stamp)
 $(FLOW_STAMPS)/place_detail: $(FLOW_STAMPS)/place_global flow/place_detail.tcl constraints/qid_func.sdc $(FLOW_SCRIPTS) flow-force
 	$(flow_stamp)
-$(FLOW_STAMPS)/report_%:     $(FLOW_STAMPS)/% flow/place_report.tcl constraints/qid_func.sdc constraints/qid_shift.sdc $(FLOW_SCRIPTS) flow-force
+$(FLOW_STAMPS)/report_%:     $(FLOW_STAMPS)/% flow/place_report.tcl flow/read_shift_sdc.tcl constraints/qid_func.sdc constraints/qid_shift.sdc $(FLOW_SCRIPTS) flow-force
 	$(flow_stamp)
 $(FLOW_STAMPS)/cts_tree:     STAMP_SETTINGS = CTS_LEAF_MOVE=$(CTS_LEAF_MOVE)
 $(FLOW_STAMPS)/cts_tree:     $(FLOW_STAMPS)/place_detail flow/cts.tcl constraints/qid_func.sdc $(CORNER_SCRIPTS) flow-force

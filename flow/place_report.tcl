@@ -6,12 +6,17 @@ source flow/read_design.tcl
 set stage $::env(STAGE)
 set mode  $::env(MODE)
 source flow/checks.tcl
+source flow/read_shift_sdc.tcl
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
 check_macros
 
 # One mode a session, since OpenSTA cannot unload an SDC
-read_sdc_strict constraints/qid_$mode.sdc
+if {$mode eq "shift"} {
+  read_shift_sdc constraints/qid_shift.sdc
+} else {
+  read_sdc_strict constraints/qid_func.sdc
+}
 check_constraints $mode
 
 if {$mode eq "func"} {

@@ -9,7 +9,7 @@
 
 VIEW_FILES   = qid.lef qid.gds qid.v qid_pg.v qid_slow.spef qid_fast.spef \
                qid_slow.lib qid_fast.lib qid.sdc qid_shift.sdc
-VIEW_SCRIPTS = flow/views.tcl flow/settings.tcl flow/checks.tcl
+VIEW_SCRIPTS = flow/views.tcl flow/settings.tcl flow/checks.tcl flow/read_shift_sdc.tcl
 
 # The project's SDC sources this helper, which chooses the port reference
 # pins that the written SDC holds

@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/checks.tcl
+source flow/read_shift_sdc.tcl
 set_thread_count $threads
 
 set view        $::env(VIEW)
@@ -265,7 +266,11 @@ if {$view eq "liberty"} {
 
 # The func SDC keeps the name qid.sdc that the chip already takes
 if {$view eq "sdc"} {
-  read_sdc_strict constraints/qid_$mode.sdc
+  if {$mode eq "shift"} {
+    read_shift_sdc constraints/qid_shift.sdc
+  } else {
+    read_sdc_strict constraints/qid_$mode.sdc
+  }
   write_sdc -no_timestamp -digits 3 $views/[dict get {func qid.sdc shift qid_shift.sdc} $mode]
 }
 
@@ -316,8 +321,9 @@ if {$view eq "sdc_check"} {
   # Logs apart from those of the writing session
   set reports $reports/readback
   file mkdir $reports
-  if {[catch {read_sdc_strict $check_sdc} message]} {
+  set reader [expr {[file tail $check_sdc] eq "qid_shift.sdc" ? "read_shift_sdc" : "read_sdc_strict"}]
+  if {[catch {$reader $check_sdc} message]} {
     error "views: $check_sdc does not read back alone: $message"
   }
-  puts "views: $check_sdc holds plain values and reads back alone without a warning"
+  puts "views: $check_sdc holds plain values and reads back alone without an unexpected warning"
 }
