@@ -354,10 +354,12 @@ at SS under the updated capacitance at +2.8 ps and hold at FF at +5.8 ps. The
 ECO database is therefore signed off as well as the closed one, and either
 set of views can serve the chip.
 
-These figures belong to the databases of release 1.0. The present flow's
-closed database (R21) has its own ``SIGNOFF PASS`` and views, but the ECO
-has not yet been made on it, so the only signed-off ECO views are those of
-release 1.0.
+These figures belong to the databases of release 1.0, whose RTL carries the
+reset-crossing fault mended at commit ``6a23c14`` and whose ``shift`` SDC
+leaves the registers behind the clock gates unclocked. The closed database
+of ``6a23c14`` (R23) has its own ``SIGNOFF PASS`` and views, but the ECO has
+not yet been signed off on it, so no signed-off ECO views of the present
+RTL exist yet.
 
 11 Hand-off files
 =================

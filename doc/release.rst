@@ -144,3 +144,13 @@ ps, hold at FF +4.0 ps, IR 1.780% VDD). The own checks passed and the views
 were built in the same invocation, which took 5 hours 8 minutes. The ECO
 has not yet run on that database, so the late update as signed off is still
 this release's ECO database.
+
+Run R22 (commit ``f45df79``) took the late update by ECO on the R21 closed
+database. Its ECO steps, views and own checks ran through (0 banned
+instances, 290 further changes), but its sign-off run stopped with the
+working session and gave no verdict.
+
+Run R23 (commit ``6a23c14``) built and signed off the closed database of
+the RTL with the reset crossings mended and of the ``shift`` constraints that
+clock the gated registers (``SIGNOFF PASS``, setup at SS +25.2 ps, hold at FF
++4.0 ps in both modes, IR 1.780% VDD). The ECO on it is not yet signed off.

@@ -576,7 +576,7 @@ extraction with the block routed again before the Vt ECO. The present
 default (``GRT_SLEW=yes ROUTE_REPAIR=no``) saves that second detailed
 route; its final database, with the access fix of section 8.2, had
 ``SIGNOFF PASS`` from a whole run of ``make signoff-closed`` in one piece
-(R21).
+(R21, and R23 with the present RTL).
 ``make views`` writes the hand-off views and ``make eco-headroom`` times the
 final database under the late kit update.
 

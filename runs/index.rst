@@ -243,5 +243,19 @@ derate, so every figure here is an estimate.
      - 133,768
      - n/a
 
+   * - :doc:`r23_reset_crossings_closed`
+     - ``make signoff-closed`` in one piece from a clean checkout at
+       ``6a23c14`` (reset crossings by plain synchronizers, SE of the clock
+       gates held at 0 in ``shift``): whole ``signoff run signoff/qid.toml
+       --record``, SIGNOFF PASS; views failed on the new SE warning and were
+       written again at ``f6240d3``
+     - +25.2 (sign-off, SS)
+     - 0
+     - 4.0 (FF, sign-off, both modes)
+     - 0 (final global route)
+     - drc pass (166 of 828 windows); routing pass, 0 violations
+     - 132,957
+     - 15,488
+
 The bench, mutant and model runs that decided the RTL are recorded in
 :doc:`r04_bench_and_mutants`.

@@ -4,20 +4,20 @@ qid,bench_key_latency_loaded_cycles,1954
 qid,bench_payload_cycles_per_32_bytes,11.49
 qid,bench_workload_end_ns,31121.3
 qid,bench_workload_start_ns,23293.3
-qid,cell_area_um2,15574
+qid,cell_area_um2,15487.6
 qid,core_area_um2,75409.7
 qid,core_aspect,1.60025
 qid,die_area_um2,77866.8
-qid,excepted_endpoints,382
-qid,exceptions,17
-qid,hold_slack_ns,0.004034
+qid,excepted_endpoints,354
+qid,exceptions,18
+qid,hold_slack_ns,0.003995
 qid,max_delays_ns,10.941
 qid,period_ns,0.941
-qid,power_mw,183.423
-qid,setup_slack_ns,0.033501
-qid,synth_cells,111787
-qid,timed_endpoints,69540
-qid,wire_length_um,1.35956e+06
+qid,power_mw,183.016
+qid,setup_slack_ns,0.025226
+qid,synth_cells,111784
+qid,timed_endpoints,69536
+qid,wire_length_um,1.35895e+06
 qid_eco,bench_key_latency_cycles,1915
 qid_eco,bench_key_latency_loaded_cycles,1954
 qid_eco,bench_payload_cycles_per_32_bytes,11.49
