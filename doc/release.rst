@@ -95,9 +95,9 @@ README too.
   write land after the reset and hang every later core-register access
   until ``presetn`` is pulsed. Commit ``6a23c14`` mends it.
 - The ``shift`` constraints of this release hold every clock gate's SE at 1,
-  so OpenSTA clocks no register behind a gate in ``shift``. Shift hold of
-  those registers was not judged by these sign-off runs, and the hand-off
-  ``qid_shift.sdc`` has the same gap. Commit ``6a23c14`` mends it.
+  and OpenSTA clocks no register behind such a gate, so a timer that reads
+  the hand-off ``qid_shift.sdc`` as written leaves those registers untimed
+  in ``shift``. Commit ``6a23c14`` mends it.
 
 5 After the Release
 ===================

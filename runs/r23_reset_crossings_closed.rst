@@ -141,7 +141,7 @@ item of ``shift`` passed with the gated registers clocked:
    hold/func/FF     0.003995 ns, the same path as in shift
 
 The worst shift hold path starts at a register behind lane 0's GHASH gate,
-which the former constraints left unclocked. No shift hold miss was found,
+which OpenSTA left unclocked under the former constraints. No shift hold miss was found,
 so none needed a repair. The flow's repair in ``shift`` (``flow/cts_shift.tcl``)
 had already freed SE on the gates.
 

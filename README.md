@@ -45,8 +45,8 @@ with the working session and has no verdict
 
 Release 1.0 (commit `9533049` and the ECO of `a0a2d23`) signed off both of
 its databases ([doc/release.rst](doc/release.rst)). They carry the reset
-fault and were judged with the `shift` constraints that left the gated
-registers untimed.
+fault, and their hand-off `qid_shift.sdc` leaves the registers behind the
+clock gates unclocked in OpenSTA.
 
 The sign-off classes of the R23 whole run:
 
