@@ -357,9 +357,9 @@ set of views can serve the chip.
 These figures belong to the databases of release 1.0, whose RTL carries the
 reset-crossing fault mended at commit ``6a23c14`` and whose ``shift`` SDC
 leaves the registers behind the clock gates unclocked. The closed database
-of ``6a23c14`` (R23) has its own ``SIGNOFF PASS`` and views, but the ECO has
-not yet been signed off on it, so no signed-off ECO views of the present
-RTL exist yet.
+of ``6a23c14`` (R23) and its ECO database (R24, ``f6240d3``) each have a
+``SIGNOFF PASS`` of their own and their views, setup at SS under the
+updated capacitance +11.8 ps and hold at FF +6.4 ps on the ECO database.
 
 11 Hand-off files
 =================

@@ -153,4 +153,7 @@ working session and gave no verdict.
 Run R23 (commit ``6a23c14``) built and signed off the closed database of
 the RTL with the reset crossings mended and of the ``shift`` constraints that
 clock the gated registers (``SIGNOFF PASS``, setup at SS +25.2 ps, hold at FF
-+4.0 ps in both modes, IR 1.780% VDD). The ECO on it is not yet signed off.
++4.0 ps in both modes, IR 1.780% VDD). Run R24 (commit ``f6240d3``) took
+the late update by ECO on it (0 banned instances left, 330 further changes)
+and its whole sign-off run gave ``SIGNOFF PASS`` (setup at SS under the
+updated capacitance +11.8 ps, hold at FF +6.4 ps, IR 1.787% VDD).

@@ -257,5 +257,17 @@ derate, so every figure here is an estimate.
      - 132,957
      - 15,488
 
+   * - :doc:`r24_eco_on_r23`
+     - ``make signoff-eco`` on the R23 closed database at ``f6240d3``: 0 of
+       8,515 banned instances left, 330 further changes (0.25%); whole
+       ``signoff run signoff/qid_eco.toml --record``, SIGNOFF PASS
+     - +11.8 (sign-off, SS, updated rules)
+     - 0
+     - 6.4 (FF, sign-off, both modes)
+     - n/a
+     - routing pass, 0 violations
+     - 132,974
+     - 15,740
+
 The bench, mutant and model runs that decided the RTL are recorded in
 :doc:`r04_bench_and_mutants`.

@@ -237,8 +237,8 @@ The sign-off figures of R21 and R23:
 Not run
 -------
 
-- The late kit update on this closed database (``make signoff-eco``): not
-  run in this session, next.
+- The late kit update on this closed database ran as R24, in an invocation
+  of its own.
 - The release run (``make release-closed``): not run.
 - The bench and mutants of the whole run are those of ``6a23c14``. The
   later bench test for mutant survivor 111 (``f6e169a``) and the widened

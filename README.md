@@ -35,13 +35,16 @@ behind the gates unclocked in OpenSTA and in the hand-off SDC. The flow
 moved registers on the clock trees in a way that no routed database had
 been built with; that move is now `CTS_LEAF_MOVE=yes`, off by default.
 
-The late kit update has not yet run on the R23 closed database, so no ECO
-database of the present RTL is signed off. `make signoff-eco THREADS=8` on
-it is the next step. R22 took the update on the R21 closed database (0
-banned instances left, 290 further changes) but its sign-off run stopped
-with the working session and has no verdict
-([R22](runs/r22_eco_on_r21.rst)). The `qid_eco` rows of
-`runs/signoff.csv` are still those of release 1.0's ECO database.
+The late kit update by ECO on the R23 closed database is **signed off**:
+`make signoff-eco THREADS=8` at commit `f6240d3` (R24,
+[R24](runs/r24_eco_on_r23.rst)) replaced all 8,515 banned instances and
+changed 330 more cells (0.25% against 5%), and its whole `signoff run
+signoff/qid_eco.toml --record` gave `SIGNOFF PASS` (29 checks
+passed). The `qid_eco` rows of `runs/signoff.csv` hold its figures. The
+two halves ran as separate invocations, with the closed database's views
+written again between them. R22 took the update on the R21 closed database
+but its sign-off run stopped with the working session and has no verdict
+([R22](runs/r22_eco_on_r21.rst)).
 
 Release 1.0 (commit `9533049` and the ECO of `a0a2d23`) signed off both of
 its databases ([doc/release.rst](doc/release.rst)). They carry the reset
@@ -66,7 +69,7 @@ of 16), coverage, mutants, placement, grid, macros, lvs, power (183.0 mW),
 parasitics, corners, sdc, constrained, exceptions and goals.
 
 The specification's targets, measured on the R23 closed database and, for
-the late update, on the release 1.0 ECO database:
+the late update, on the R24 ECO database:
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -84,22 +87,22 @@ the late update, on the release 1.0 ECO database:
 | Static IR drop | 2.5% per rail | 1.780% VDD, 1.600% VSS (R23 whole run) | sign-off `ir` |
 | DRC, LVS | clean | LVS pass; DRC no judged marker (R23 whole run) | sign-off `drc`, `lvs` |
 | Scan | 16 chains, shift at 100 MHz | 16 chains shift on the R23 final netlist | `make check-scan` (R23) |
-| Late kit update | no banned cell, at most 5% changed, sign-off as the closed database | not yet run on the R23 closed database (8,515 banned instances to replace, by the headroom report). Release 1.0 ECO database (R17, scripts of `a0a2d23`, RTL with the reset fault): 0 of 8,513 banned instances left, 380 further changes (0.28%) by `make eco-check`; whole `--release` sign-off run: `SIGNOFF PASS`, setup at SS under the updated capacitance +2.8 ps, hold at FF +5.8 ps, IR 1.786% VDD and 1.586% VSS, power 185.2 mW | [R17](runs/r17_eco_route_fix_and_release.rst), [doc/eco.rst](doc/eco.rst) |
+| Late kit update | no banned cell, at most 5% changed, sign-off as the closed database | R24 ECO database (`f6240d3`): 0 of 8,515 banned instances left, 330 further changes (0.25%) by `make eco-check`; whole sign-off run `SIGNOFF PASS`, setup at SS under the updated capacitance +11.8 ps, hold at FF +6.4 ps, IR 1.787% VDD and 1.607% VSS, power 184.8 mW | [R24](runs/r24_eco_on_r23.rst), [doc/eco.rst](doc/eco.rst) |
 
 Closed: the RTL, the testbench with twelve runs and the register file's
 unit bench, mutants and coverage, the protocol and reference models,
 constraints for `func` and `shift`, the flow to GDS as the project's own
 stages, scan, routing on M2 to M7 with the M7 reservation kept, and the
 closed database by `make signoff-closed` in one piece (R23) with its own
-checks and headroom.
+checks and headroom, and the late update by `make signoff-eco` on it (R24)
+with its own checks and views.
 
 Open:
 
-- `make signoff-eco` on the R23 closed database, and with it `make
-  signoff` as a whole: not run. No ECO database of the present RTL is
-  signed off.
 - The release runs (`make release-closed`, `make release-eco`) of the R23
-  databases: not run.
+  and R24 databases: not run.
+- `make signoff` as one invocation: its halves ran as R23 and R24, with the
+  closed database's views written again between them at `f6240d3`.
 - The register skew at SS, over the 50 ps aimed at: 63.4 ps on the R23
   database (the sign-off's `clock_skew_ns`). The sign-off's clock checks
   pass. A cause found on R21 (`scripts/clock_depth.tcl`): registers that the
