@@ -2,9 +2,9 @@
 .. r23_reset_crossings_closed.rst : closed database with the reset and shift mends
 .. ============================================================================
 
-=====================================================================
+=========================================================================
 R23 Closed Database with the Reset Crossings and Shift Constraints Mended
-=====================================================================
+=========================================================================
 
 R23 builds and signs off the closed database of commit ``6a23c14``, which
 mends three faults of R21's: the core reset taken with its asynchronous
