@@ -140,8 +140,8 @@ chip can drive either reset alone and without relation to either clock. While
 ``rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are held low by the
 pin itself, and while ``presetn`` is low, ``apb_pready`` is low. An APB access
 to a core register that is taken up while ``rst_n`` is low completes with
-``apb_pslverr``, and may do so when it is taken up at the first or second
-``pclk`` edge after ``rst_n`` rises. The reset rules are given in the
+``apb_pslverr``, and may do so when it is taken up at the first, second or
+third ``pclk`` edge after ``rst_n`` rises. The reset rules are given in the
 specification (*qid, QUIC Initial Decryptor and ClientHello Extractor*),
 section 4, and the access rule after reset in *qid Interface*, section 2.
 
@@ -346,20 +346,13 @@ the ECO database with the closed one for macros, pins, outline, banned cells
 and the change count. The replacement of each banned cell is given in *qid
 Late Kit Update and ECO*, section 2.
 
-At R16 the ECO replaced all 8,513 banned instances and changed 380 further
-cells (0.28%), and the block was routed again. At R17 the ECO's wiring step
-routed one net again, away from the M4 pad of a VSS via stack, and the whole
-sign-off of the ECO database (``--release``) gave ``SIGNOFF PASS``, with setup
-at SS under the updated capacitance at +2.8 ps and hold at FF at +5.8 ps. The
-ECO database is therefore signed off as well as the closed one, and either
-set of views can serve the chip.
-
-These figures belong to the databases of release 1.0, whose RTL carries the
-reset-crossing fault mended at commit ``6a23c14`` and whose ``shift`` SDC
-leaves the registers behind the clock gates unclocked. The closed database
-of ``6a23c14`` (R23) and its ECO database (R24, ``f6240d3``) each have a
-``SIGNOFF PASS`` of their own and their views, setup at SS under the
-updated capacitance +11.8 ps and hold at FF +6.4 ps on the ECO database.
+At R24 (commit ``f6240d3``) the ECO on the R23 closed database replaced all
+8,515 banned instances and changed 330 further cells (0.25%), and the whole
+sign-off of the ECO database gave ``SIGNOFF PASS``, with setup at SS under
+the updated capacitance at +11.8 ps and hold at FF at +6.4 ps. The ECO
+database is therefore signed off as well as the closed one, and either set of
+views can serve the chip. The views of release 1.0 and their open items are
+described in *qid Release 1.0 Notes*.
 
 11 Hand-off files
 =================

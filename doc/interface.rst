@@ -105,10 +105,9 @@ flight when ``rst_n`` falls completes normally if the core side acknowledged
 it one ``pclk`` cycle or more before the fall, and the reset then clears what
 it wrote. If the core side had not acknowledged it by the fall, it completes
 with ``apb_pslverr`` high, read data zero, and no write. In between either
-may happen. When ``presetn`` falls during an access to a ``clk``
-register, the transfer is dropped and its write may or may not take effect.
-One taken up at
-the third rising edge of ``pclk`` after ``rst_n`` rises, or later, completes
-normally. One taken up at the first or second edge may do either, and when it
-fails it has no effect. An access is taken up at the edge that ends its setup
-phase.
+may happen. An access taken up at the fourth rising edge of ``pclk`` after
+``rst_n`` rises, or later, completes normally. One taken up at the first,
+second or third edge may do either, and when it fails it has no effect. An
+access is taken up at the edge that ends its setup phase. When ``presetn``
+falls during an access to a ``clk`` register, the transfer is dropped and its
+write may or may not take effect.

@@ -159,8 +159,10 @@ HMAC-SHA-256 with a 32-byte key costs two compressions for the key's pad blocks
 and two for each message. The salt's pad blocks are compressed once, offline,
 and held as constant midstates, so the sequence is 14 compressions: 2 for
 Extract, 4 for the client secret, 2 for its pad blocks and 2 for each of key,
-IV and HP key. Requests are served in arrival order. A compression takes 130
-cycles (one to load, 128 for 64 rounds, one to add the midstate).
+IV and HP key. A compression takes 130 cycles (one to load, 128 for 64 rounds,
+one to add the midstate). Requests are served one at a time in arrival order,
+each taken when the previous one's compressions end, so queued derivations
+start about 1,845 cycles apart.
 
 The results go to dispatch, which runs the hash-subkey job
 (``H = AES-128(key, 0^128)``) on a lane, writes the key table and reports the
@@ -246,7 +248,9 @@ runs past the payload, ends the packet's parsing and is counted in
 
 Each CRYPTO frame goes to reassembly with its offset and length. A frame whose
 offset plus length exceeds 2,048 is sent as oversize, without data. A frame of
-length zero is not sent. After the last frame, the parser sends an end marker
+length zero is not sent, whatever its offset. A frame that runs past the
+payload has no effect of its own, also when its offset plus length exceeds
+2,048. After the last frame, the parser sends an end marker
 for the packet, so that reassembly lowers the entry's in-flight count.
 
 2.8 Reassembly
@@ -276,18 +280,23 @@ A CRYPTO frame is handled by the first rule that applies:
 3. The entry has no context and none is free: the frame is dropped
    (``NO_CONTEXT``). Reassembly never stalls the frame parser for want of a
    context.
-4. The frame would add a range beyond the context's eighth, or the pool is
-   empty: the frame is dropped (``RANGE_FULL``).
+4. The frame would need a new range word beyond the context's eighth, or one
+   when none is free in the pool: the frame is dropped (``RANGE_FULL``) and
+   claims no context. A frame that only grows or joins ranges is written
+   when the pool is empty.
 5. Otherwise the data is written and the ranges updated.
 
 Once the first range starts at byte 0 and covers 4 bytes, the handshake header
 is read from the stored data after every frame that falls in that range. A
 type other than 1 abandons the ClientHello (``HELLO_BAD_TYPE``), and a length
 that makes the message longer than 2,048 bytes abandons it
-(``HELLO_OVERSIZE``). When the first range covers the whole message (4 bytes
-plus the length), the entry is marked delivered at once, the context is
-detached from the entry, and the message is streamed out, after which the
-context is freed (``HELLO_OUT``). Bytes beyond the message are ignored.
+(``HELLO_OVERSIZE``). Either abandonment frees the context and marks the entry
+delivered without output. When the first range covers the whole message
+(4 bytes plus the length), the entry is marked delivered at once, the context
+is detached from the entry, and the message is streamed out. The ClientHello
+is counted (``HELLO_OUT``) and its context freed when its last word has left
+the context for the two-beat output buffer, which can be before the TLS
+parser takes it. Bytes beyond the message are ignored.
 
 2.9 Connection aging
 --------------------
@@ -296,7 +305,10 @@ A timestamp counter advances every 1,024 cycles. An entry has aged when the
 timestamp has advanced by at least ``AGE_TIMEOUT`` since its last hit or
 allocation. A value of zero turns aging off. A background sweep visits the
 entries in turn and frees every aged entry that is not deriving and has no
-packet in flight (``ENTRY_AGED``), with its context.
+packet in flight (``ENTRY_AGED``), with its context. It visits one entry every
+16 cycles when the table is otherwise idle, so with no packet in flight an
+aged entry is freed within 1,030 cycles (64 visits of 16 cycles and the
+sweep's own pipeline) of the timestamp advance that ages it.
 
 2.10 Egress
 -----------
@@ -354,7 +366,10 @@ cycles. In ``shift`` mode ``test_mode`` bypasses the two reset synchronizers
 but not the plain ones.
 
 While ``rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are low, cut
-by the pin itself, and every clock gate of the core is open. While
+by the pin itself, and every clock gate of the core is open. The first beat
+that ingress accepts after ``rst_n`` rises starts a packet, so a packet cut by
+the reset is not resumed and the classifier must start again at a packet
+boundary. While
 ``presetn`` is low, ``apb_pready`` is low.
 
 Clock gates (``qid_clock_gate``, an ICG cell) serve each lane, each GHASH, the

@@ -389,11 +389,14 @@ The following are not covered by the bench:
   header bytes arrive about 73 cycles earlier, and a reading of the limit that
   starts at those bytes would add the packet's own transfer time.
 - The interface specification lets a core register access taken up at the
-  first or second ``pclk`` edge after ``rst_n`` rises either fail or
+  first, second or third ``pclk`` edge after ``rst_n`` rises either fail or
   complete. The bench checks the last edge in reset and the third edge after
   it exactly, and at the first and second edges only that the outcome is
   consistent (``pslverr`` with zero read data and no write, or a normal
-  completion).
+  completion). In simulation the synchronizer's first stage always takes the
+  rise at the first edge, so the third edge completes. The case in which that
+  stage keeps its old value over the first edge, and an access taken up at
+  the third edge fails, is in neither bench.
 - The specification gives no edge-exact rule for the end of ``presetn`` as
   seen by the core, so only an access in the first cycle after it is checked.
 - The timing of egress beats is not checked beyond the handshake rules. A

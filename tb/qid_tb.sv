@@ -2013,9 +2013,9 @@ module qid_tb;
     end
 
     // An access taken up at the last pclk edge of the core reset fails, and
-    // one taken up at the third edge after rst_n rises completes. The
-    // specification makes the first and second edges fail too, but the
-    // design completes them, so there only a consistent outcome is checked.
+    // one taken up at the third edge after rst_n rises completes, since the
+    // synchronizer takes the rise at the first edge in simulation. At the
+    // first and second edges only a consistent outcome is checked.
     /* verilator unroll_disable */
     for (int edge_number = 0; edge_number <= 3; edge_number++) begin
       /* verilator unroll_disable */

@@ -26,15 +26,6 @@ passed; frozen, antenna, rebuilt, levels, faults and record not applicable). The
 were written again after the run at commit `f6240d3`, whose only change to
 them is the reader of the `shift` constraints.
 
-Commit `6a23c14` mends three faults of the closed database before it (R21,
-`a419c72`). The core reset, with its asynchronous assertion, was taken as
-data by the APB side of the register handshake (and `presetn` by the core
-side), which could hang every later core-register access. The `shift`
-constraints held every clock gate's SE at 1, which left the registers
-behind the gates unclocked in OpenSTA and in the hand-off SDC. The flow
-moved registers on the clock trees in a way that no routed database had
-been built with; that move is now `CTS_LEAF_MOVE=yes`, off by default.
-
 The late kit update by ECO on the R23 closed database is **signed off**:
 `make signoff-eco THREADS=8` at commit `f6240d3` (R24,
 [R24](runs/r24_eco_on_r23.rst)) replaced all 8,515 banned instances and
@@ -42,14 +33,10 @@ changed 330 more cells (0.25% against 5%), and its whole `signoff run
 signoff/qid_eco.toml --record` gave `SIGNOFF PASS` (29 checks
 passed). The `qid_eco` rows of `runs/signoff.csv` hold its figures. The
 two halves ran as separate invocations, with the closed database's views
-written again between them. R22 took the update on the R21 closed database
-but its sign-off run stopped with the working session and has no verdict
-([R22](runs/r22_eco_on_r21.rst)).
+written again between them.
 
-Release 1.0 (commit `9533049` and the ECO of `a0a2d23`) signed off both of
-its databases ([doc/release.rst](doc/release.rst)). They carry the reset
-fault, and their hand-off `qid_shift.sdc` leaves the registers behind the
-clock gates unclocked in OpenSTA.
+Release 1.0 (commit `9533049` and the ECO of `a0a2d23`) is described, with
+its open items, in [doc/release.rst](doc/release.rst).
 
 The sign-off classes of the R23 whole run:
 
