@@ -162,7 +162,8 @@ Extract, 4 for the client secret, 2 for its pad blocks and 2 for each of key,
 IV and HP key. A compression takes 130 cycles (one to load, 128 for 64 rounds,
 one to add the midstate). Requests are served one at a time in arrival order,
 each taken when the previous one's compressions end, so queued derivations
-start about 1,845 cycles apart.
+start about 1,840 cycles apart (1,838 to 1,843 in the bench's ``capacity``
+and ``aging`` runs, seed 1).
 
 The results go to dispatch, which runs the hash-subkey job
 (``H = AES-128(key, 0^128)``) on a lane, writes the key table and reports the
@@ -308,7 +309,9 @@ entries in turn and frees every aged entry that is not deriving and has no
 packet in flight (``ENTRY_AGED``), with its context. It visits one entry every
 16 cycles when the table is otherwise idle, so with no packet in flight an
 aged entry is freed within 1,030 cycles (64 visits of 16 cycles and the
-sweep's own pipeline) of the timestamp advance that ages it.
+sweep's own pipeline) of the timestamp advance that ages it. The bench's
+``aging`` run (seed 1) frees every entry within 886 cycles of the last
+advance.
 
 2.10 Egress
 -----------
