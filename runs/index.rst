@@ -269,5 +269,18 @@ derate, so every figure here is an estimate.
      - 132,974
      - 15,740
 
+   * - :doc:`r25_leaf_move_at_cts`
+     - clock trees on a copy of R23's placed database with
+       ``CTS_LEAF_MOVE=yes`` at ``2fda9f1``: 3 registers moved to a leaf
+       net, register skew at SS 69.9 to 51.3 ps (clock report, placement
+       parasitics); not routed
+     - -3.1 (stage report, SS)
+     - -0.003
+     - 7.5 (FF)
+     - n/a
+     - not run
+     - 131,783
+     - n/a
+
 The bench, mutant and model runs that decided the RTL are recorded in
 :doc:`r04_bench_and_mutants`.
