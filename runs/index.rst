@@ -270,16 +270,16 @@ derate, so every figure here is an estimate.
      - 15,740
 
    * - :doc:`r25_leaf_move_at_cts`
-     - clock trees on a copy of R23's placed database with
-       ``CTS_LEAF_MOVE=yes`` at ``2fda9f1``: 3 registers moved to a leaf
-       net, register skew at SS 69.9 to 51.3 ps (clock report, placement
-       parasitics); not routed
-     - -3.1 (stage report, SS)
-     - -0.003
-     - 7.5 (FF)
-     - n/a
+     - global route with slew repair on a copy of R23's placed database
+       with ``CTS_LEAF_MOVE=yes`` at ``2fda9f1``: 3 registers moved to a
+       leaf net, register skew at SS 67.5 to 50.1 ps after global routing
+       (clock report, placement estimates); not routed in detail
+     - -14.4 (``grt_slew``, SS)
+     - -0.09
+     - 10.1 (FF)
+     - 0
      - not run
-     - 131,783
+     - 133,053
      - n/a
 
 The bench, mutant and model runs that decided the RTL are recorded in

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. r25_leaf_move_at_cts.rst : register move to leaf nets, through the trees
+.. r25_leaf_move_at_cts.rst : register move to leaf nets, to global routing
 .. ============================================================================
 
-===================================================
-R25 Register Move to Leaf Nets, Through the Trees
-===================================================
+======================================================
+R25 Register Move to Leaf Nets, Through Global Routing
+======================================================
 
 The register skew at SS of the R23 closed database is 63.4 ps (the
 sign-off's ``clock_skew_ns``), over the 50 ps aimed at. R21 traced it to
@@ -23,6 +23,10 @@ folder's path and would have begun again from synthesis in a folder of its
 own. The same two reports were run on R23's own tree database
 (``4_cts.odb``, built at fourteen threads without the move) for the
 baseline. The tree stages took 11 minutes beside the release run of R26.
+Global routing and its slew repair (``flow/global_route.tcl``,
+``flow/global_route_slew.tcl``, with the stage report) followed in the same
+way and took 43 minutes, largest process 5.0 GB. The clock report was run
+again on both global-routing databases (``5_1_grt_slew.odb``).
 
 The move's lines in the tree stage's log:
 
@@ -67,10 +71,27 @@ figures for ``clk``, in ps.
    * - cells
      - 131,784
      - 131,783
+   * - register skew at SS, after global routing
+     - 67.5 (417.3 to 484.8)
+     - 50.1 (434.8 to 484.8)
+   * - setup WNS at SS, global routing (``grt``)
+     - -33.3 ps, 302 paths
+     - -33.2 ps, 167 paths
+   * - setup WNS at SS, after its slew repair (``grt_slew``)
+     - -19.8 ps, 14 paths, TNS -93.5 ps
+     - -14.4 ps, 12 paths, TNS -87.3 ps
+   * - hold WNS at FF, ``grt_slew``
+     - +10.0 ps
+     - +10.1 ps
+   * - cells, ``grt_slew``
+     - 132,957
+     - 133,053
 
 The three moved registers were the early ends of the spread, and the move
-takes 18.6 ps off the register skew at SS without a change in the stage's
-worst paths. The skew that remains (51.3 ps) runs from the lane 1 GHASH
+takes 18.6 ps off the register skew at SS without a change in the tree
+stage's worst paths, and 17.4 ps after global routing, where the setup
+figures are no worse than R23's at the same stage. The clock report
+estimates wires from placement at every stage. The skew that remains (51.3 ps) runs from the lane 1 GHASH
 branch (431.6 ps) to the ungated branch's latest register (482.9 ps), and
 is still over the 50 ps aimed at. R23's own figure goes from 69.9 ps at
 the tree stage (this report) to 63.4 ps on the routed database (the
@@ -80,11 +101,11 @@ the move is not known.
 Not run
 -------
 
-- No global or detailed route, sign-off or ECO was run with the move, so
+- No detailed route, sign-off or ECO was run with the move, so
   the flow keeps ``CTS_LEAF_MOVE=no`` as its default and the R23 and R24
   databases are unchanged.
-- The two tree databases were built at different thread counts (six and
-  fourteen); the cell counts differ by one buffer.
+- R25's stages ran at six threads and R23's at fourteen, so part of the
+  difference in the repair figures may come from the thread count.
 - Nothing after the move checks the load, slew or hold of the leaf nets
   that it changes beyond the stage report above, which shows no new
   violation.
