@@ -270,15 +270,16 @@ derate, so every figure here is an estimate.
      - 15,740
 
    * - :doc:`r25_leaf_move_at_cts`
-     - global route with slew repair on a copy of R23's placed database
-       with ``CTS_LEAF_MOVE=yes`` at ``2fda9f1``: 3 registers moved to a
-       leaf net, register skew at SS 67.5 to 50.1 ps after global routing
-       (clock report, placement estimates); not routed in detail
-     - -14.4 (``grt_slew``, SS)
-     - -0.09
-     - 10.1 (FF)
+     - final stage on a copy of R23's placed database with
+       ``CTS_LEAF_MOVE=yes`` at ``2fda9f1`` and ``1c52e18``: 3 registers
+       moved to a leaf net, register skew at SS 63.4 to 50.3 ps on the
+       final database (flow's clock report, extracted wiring); not signed
+       off
+     - +34.6 (flow's final report, SS)
      - 0
-     - not run
+     - 1.2 (FF, flow's final report)
+     - 0
+     - 0 (router)
      - 133,053
      - n/a
 

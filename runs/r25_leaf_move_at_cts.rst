@@ -1,10 +1,10 @@
 .. ============================================================================
-.. r25_leaf_move_at_cts.rst : register move to leaf nets, to global routing
+.. r25_leaf_move_at_cts.rst : register move to leaf nets, to the final stage
 .. ============================================================================
 
-======================================================
-R25 Register Move to Leaf Nets, Through Global Routing
-======================================================
+====================================================
+R25 Register Move to Leaf Nets, to the Final Stage
+====================================================
 
 The register skew at SS of the R23 closed database is 63.4 ps (the
 sign-off's ``clock_skew_ns``), over the 50 ps aimed at. R21 traced it to
@@ -91,21 +91,79 @@ The three moved registers were the early ends of the spread, and the move
 takes 18.6 ps off the register skew at SS without a change in the tree
 stage's worst paths, and 17.4 ps after global routing, where the setup
 figures are no worse than R23's at the same stage. The clock report
-estimates wires from placement at every stage. The skew that remains (51.3 ps) runs from the lane 1 GHASH
-branch (431.6 ps) to the ungated branch's latest register (482.9 ps), and
-is still over the 50 ps aimed at. R23's own figure goes from 69.9 ps at
-the tree stage (this report) to 63.4 ps on the routed database (the
-sign-off's measure), so the two measures differ and the routed figure with
-the move is not known.
+estimates wires from placement up to this point.
+
+Detailed routing and final stage
+--------------------------------
+
+Once R26 had ended, the remaining stages ran on the global-routing
+database in the same way at fourteen threads, the count of R23's own
+stages: detailed routing (``flow/route.tcl``), extraction, the Vt step on
+the routed database (``flow/route_eco.tcl``), the M7 fill
+(``flow/grid_fill.py``) and the final stage (``flow/final.tcl``), then the
+stage report and the clock report with extracted wiring. They took 45
+minutes (07:49 to 08:34 UTC), detailed routing 32 minutes at a peak of
+26.6 GB. The router's last lines:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 06:21:23, elapsed time = 00:31:59, memory = 24269.92 (MB), peak = 26602.65 (MB)
+
+The scripts were those of commit ``1c52e18``, the same as ``2fda9f1``'s.
+The Vt step moved one flop to SLVT for setup and five drivers of slow
+pins, against twelve flops (in two passes) and three drivers on R23. The clock report on
+the R23 final database gives the sign-off's own register skew (63.4 ps),
+so the two final databases are compared below with the flow's reports.
+
+.. list-table:: Final databases, extracted wiring (flow's stage and clock reports)
+   :header-rows: 1
+
+   * - Figure
+     - R23 ``6_final.odb``
+     - R25 ``6_final.odb`` (move)
+   * - register skew, SS
+     - 63.4 (397.8 to 461.2)
+     - 50.3 (413.0 to 463.3)
+   * - register skew, FF
+     - 44.9
+     - 42.2
+   * - setup WNS, SS
+     - +35.1
+     - +34.6
+   * - hold WNS, SS
+     - +20.1
+     - +21.4
+   * - setup WNS, FF
+     - +171.3
+     - +179.0
+   * - hold WNS, FF
+     - +4.0
+     - +1.2
+   * - cells
+     - 132,957
+     - 133,053
+   * - routing violations
+     - 0
+     - 0
+
+With the move the register skew at SS falls by 13.1 ps to 50.3 ps, still
+0.3 ps over the 50 ps aimed at. The earliest register is now on the lane 1
+GHASH branch (413.0 ps) and the latest on the ungated branch (463.3 ps).
+Setup at SS is 0.5 ps lower, and hold at FF 2.8 ps lower, both positive.
+The flow's figures are not the sign-off's (R23's setup at SS is +35.1 ps
+here against +25.2 ps in its sign-off run), so the sign-off's slack of
+the moved database is not known.
 
 Not run
 -------
 
-- No detailed route, sign-off or ECO was run with the move, so
-  the flow keeps ``CTS_LEAF_MOVE=no`` as its default and the R23 and R24
-  databases are unchanged.
-- R25's stages ran at six threads and R23's at fourteen, so part of the
-  difference in the repair figures may come from the thread count.
+- No sign-off run, view, GDS check or ECO was made on the moved database,
+  so the flow keeps ``CTS_LEAF_MOVE=no`` as its default and the R23 and
+  R24 databases are unchanged.
+- R25's stages up to global routing ran at six threads and R23's at
+  fourteen, so part of the difference in the repair figures may come from
+  the thread count.
 - Nothing after the move checks the load, slew or hold of the leaf nets
-  that it changes beyond the stage report above, which shows no new
+  that it changes beyond the stage reports above, which show no new
   violation.

@@ -94,8 +94,11 @@ Open:
   database (the sign-off's `clock_skew_ns`). The sign-off's clock checks
   pass. A cause found on R21 (`scripts/clock_depth.tcl`): registers that the
   tree builder hangs one level above the leaves of their branch.
-  `CTS_LEAF_MOVE=yes` moves them to a leaf net; it has not been built past
-  the clock trees ([R22](runs/r22_eco_on_r21.rst)).
+  `CTS_LEAF_MOVE=yes` moves them to a leaf net. A copy of R23's placed
+  database has been built with it to the final stage
+  ([R25](runs/r25_leaf_move_at_cts.rst)), with 50.3 ps at SS by the flow's
+  clock report and 0 routing violations; it has not been signed off, and
+  the flow's default stays off.
 - The cell count, 132,957 against the planned 52,000 or so
   ([R01](runs/r01_synthesis.rst)); reported, not changed.
 - Mutant survivors: five of the present draw stay, with the reasons in
@@ -194,8 +197,8 @@ ROUTE_REPAIR=yes` builds the release 1.0 flow, with the access point of
 [R20](runs/r20_m1_access_blockage.rst) blocked; release 1.0's databases
 were built at `9533049` (closed) and `a0a2d23` (ECO). `CTS_LEAF_MOVE=yes`
 moves registers that the tree builder hangs above the leaves of their
-branch to a leaf net (`flow/cts.tcl`); it is off by default and no routed
-database has been built with it.
+branch to a leaf net (`flow/cts.tcl`); it is off by default, and no
+signed-off database has been built with it (R25).
 
 ## Documents
 
