@@ -352,7 +352,7 @@ sign-off of the ECO database gave ``SIGNOFF PASS``, with setup at SS under
 the updated capacitance at +11.8 ps and hold at FF at +6.4 ps. The ECO
 database is therefore signed off as well as the closed one, and either set of
 views can serve the chip. The views of release 1.0 and their open items are
-described in *qid Release 1.0 Notes*.
+described in *qid Release Notes*, section 5.
 
 11 Hand-off files
 =================

@@ -283,5 +283,18 @@ derate, so every figure here is an estimate.
      - 133,053
      - n/a
 
+   * - :doc:`r26_release_runs`
+     - ``make release-closed`` at ``d567e3b`` on the R23 closed database
+       and ``make release-eco`` at ``1c52e18`` on the R24 ECO database:
+       ``SIGNOFF PASS`` for both (29 and 30 checks), figures equal to the
+       record
+     - +25.2 and +11.8 (sign-off, SS)
+     - 0
+     - 4.0 and 6.4 (FF, sign-off)
+     - n/a
+     - routing pass, 0 violations
+     - 132,957 and 132,974
+     - 15,488 and 15,740
+
 The bench, mutant and model runs that decided the RTL are recorded in
 :doc:`r04_bench_and_mutants`.

@@ -35,8 +35,12 @@ passed). The `qid_eco` rows of `runs/signoff.csv` hold its figures. The
 two halves ran as separate invocations, with the closed database's views
 written again between them.
 
-Release 1.0 (commit `9533049` and the ECO of `a0a2d23`) is described, with
-its open items, in [doc/release.rst](doc/release.rst).
+The release runs of both databases (`make release-closed` at `d567e3b`,
+`make release-eco` at `1c52e18`, [R26](runs/r26_release_runs.rst))
+gave `SIGNOFF PASS` (29 and 30 checks passed) with figures equal to the
+record. These two databases make release 1.1, described with its open
+items in [doc/release.rst](doc/release.rst), which also covers release 1.0
+(commit `9533049` and the ECO of `a0a2d23`).
 
 The sign-off classes of the R23 whole run:
 
@@ -81,13 +85,11 @@ unit bench, mutants and coverage, the protocol and reference models,
 constraints for `func` and `shift`, the flow to GDS as the project's own
 stages, scan, routing on M2 to M7 with the M7 reservation kept, and the
 closed database by `make signoff-closed` in one piece (R23) with its own
-checks and headroom, and the late update by `make signoff-eco` on it (R24)
-with its own checks and views.
+checks and headroom, the late update by `make signoff-eco` on it (R24)
+with its own checks and views, and the release runs of both (R26).
 
 Open:
 
-- The release runs (`make release-closed`, `make release-eco`) of the R23
-  and R24 databases: not run.
 - `make signoff` as one invocation: its halves ran as R23 and R24, with the
   closed database's views written again between them at `f6240d3`.
 - The register skew at SS, over the 50 ps aimed at: 63.4 ps on the R23
