@@ -22,7 +22,8 @@ environment, not by make, because make judges the stamps with the build
 folder's path and would have begun again from synthesis in a folder of its
 own. The same two reports were run on R23's own tree database
 (``4_cts.odb``, built at fourteen threads without the move) for the
-baseline. The tree stages took 11 minutes beside the release run of R26.
+baseline. The tree stages took 11 minutes beside R26, the release run of
+the closed database.
 Global routing and its slew repair (``flow/global_route.tcl``,
 ``flow/global_route_slew.tcl``, with the stage report) followed in the same
 way and took 43 minutes, largest process 5.0 GB. The clock report was run
